@@ -1,0 +1,15 @@
+=============
+Appledore-LSU
+=============
+
+Appledore-LSU is the shared-memory and load-store coalescing unit of a GPU shader core, built in
+ASAP7 at 1.05 GHz as a top level with four bank partitions.
+
+- `Specification <specification.rst>`_: operation, pipeline, partition, floorplan, clocking,
+  reset, scan, power, timing plan, derivations and cell breakdown
+- `Interface <interface.rst>`_: ports, handshakes, operations, registers and the outcome of
+  requests that meet
+- `Integration notes <integration.rst>`_: pins, port budgets, clock limits, reset and what the L1
+  and the register file must do
+- `Design review <design_review.rst>`_: the review findings, their fixes and the tests that cover
+  them

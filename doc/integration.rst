@@ -1,0 +1,141 @@
+=================================
+Appledore-LSU integration notes
+=================================
+
+Appledore-LSU sits between the shader core's issue pipe and register file on its south side and
+the L1 on its north side, one block per shader core. It is delivered as a hardened top with four
+hardened partitions inside, and the chip sees only the top. These notes give what the neighbours
+must provide and what they can rely on. The port behaviour is in *Appledore-LSU interface*.
+
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Edge
+     - Pins
+     - Neighbour
+   * - south, centre of the spine
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - clock, reset and test
+   * - south, spine, grouped by lane
+     - ``req_*`` and ``wb_*``
+     - issue pipe and register file
+   * - north, spine
+     - ``l1req_*`` and ``l1rsp_*``
+     - L1
+
+Signal pins sit on the top's vertical routing layers (M3, M5 and M7). M8 and M9 carry power, and the
+block expects supply bumps on M9 no more than 50 um apart for each rail. Static IR drop is shared
+out as 2% of the supply in the top and 1% in each partition, so the chip's drop up to the bumps
+is not part of the block's 3%.
+
+
+Clock
+=====
+
+The neighbouring register file and issue pipe share the clock tree with the block without balancing
+against it. They rely on two limits. The insertion delay from the block's ``clk`` pin to any flop or
+SRAM pin, through both levels, is at most 650 ps. The skew over all of the block's leaves is at most
+120 ps. The block has one clock and no generated clocks. In scan shift the clock runs at 100 MHz
+with ``scan_en`` held at 1, and ``scan_en`` must be 0 in function.
+
+
+Port budgets
+============
+
+Each interface's budget applies to its signals in both directions and counts from the mean clock
+arrival at the block's port registers. An input budget is the latest arrival of the input, and an
+output budget is the time the neighbour needs before the next edge, so the block delivers its
+outputs within 952 ps less the budget. The minimum delay is zero in both directions. The sign-off
+assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 26
+
+   * - Interface
+     - Signals
+     - Budget
+     - Block's share
+   * - request
+     - ``req_*`` in, ``req_ready`` out
+     - 430 ps
+     - 522 ps
+   * - writeback
+     - ``wb_*`` out, ``wb_credit`` in
+     - 475 ps
+     - 477 ps
+   * - L1 request
+     - ``l1req_*`` out, ``l1req_ready`` in
+     - 380 ps
+     - 572 ps
+   * - L1 response
+     - ``l1rsp_*`` in, ``l1rsp_ready`` out
+     - 380 ps
+     - 572 ps
+
+Because the budgets count from that arrival and not from the clock pin, the neighbours must time
+their side against it. The arrival is published here once the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mean arrival at the port registers
+     - SS, 0.63 V, 100 C
+     - FF
+   * - request and writeback registers
+     - to be measured
+     - to be measured
+   * - L1 request and response registers
+     - to be measured
+     - to be measured
+
+Every port register lies within 30 ps of its port's mean arrival.
+
+
+Reset and start-up
+==================
+
+The register file and the L1 must be reset together with the block, so that no credit or L1
+response from before a reset arrives after it. ``rst_n`` must be sampled low at 3 consecutive edges
+or more. Let *B* be the first edge at which it is sampled high again. The block starts with no
+credits, and a ``wb_credit`` pulse counts from edge *B*\ +1. The register file should therefore send
+one pulse for each of its free entries from that edge on. ``req_ready`` rises after edge *B*\ +2,
+and the first request can be accepted at edge *B*\ +3. No transfer is accepted or offered while the
+logic behind a port is in reset.
+
+
+What the L1 must do
+===================
+
+- Hold ``l1rsp_valid``, ``l1rsp_id`` and ``l1rsp_data`` unchanged until the block takes the
+  response.
+- Return exactly one response for each line load, with the load's id and the whole 128-byte line.
+  Responses may come in any order.
+- Send no response for a line store, and write only the bytes whose ``l1req_byte_en`` bit is set.
+- Serve requests to one line in the order in which it takes them, so that a load after a store
+  sees the stored data.
+- Take requests whenever it likes. ``l1req_ready`` may change in any cycle, and the block holds its
+  request until it is taken.
+
+In this revision ``l1req_sector`` is ``4'b1111`` for all loads. A later revision can send the
+touched sectors with loads under a control bit, once the L1 supports it.
+
+
+What the register file must do
+==============================
+
+- Take each writeback beat. There is no ready signal, because the block sends a beat only against
+  a credit.
+- Send one ``wb_credit`` pulse (one cycle high) for each entry it frees, and have no more than 127
+  credits outstanding with the block at any time.
+- Accept beats in the order they come. Shared loads, atomics and configuration reads return in
+  request order, while a global load returns one beat for each line in the L1's response order.
+
+A planned change of the block lets it work with a register file that has two fewer buffer entries.
+Until then the block issues any operation while at least one credit is available.

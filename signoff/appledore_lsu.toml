@@ -1,0 +1,35 @@
+include = "signoff/appledore_lsu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/appledore_lsu/synth/appledore_lsu.v"
+def = "build/appledore_lsu/final/appledore_lsu.def"
+gds = "build/appledore_lsu/final/appledore_lsu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/appledore_lsu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/appledore_lsu.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "bank_partition"
+lef = "build/bank_partition/views/bank_partition.lef"
+gds = "build/bank_partition/final/bank_partition.gds"
+lib = { slow = "build/bank_partition/views/bank_partition_slow.lib", fast = "build/bank_partition/views/bank_partition_fast.lib", typical = "build/bank_partition/views/bank_partition_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en low"

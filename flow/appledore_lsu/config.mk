@@ -1,0 +1,65 @@
+# Appledore-LSU top: the spine's own logic and SRAMs, with the four placed partitions
+
+export DESIGN_NAME = appledore_lsu
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD ?= $(PROJECT_DIR)/build
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+SRAM = fakeregfile_64x64
+PARTITION = $(BUILD)/bank_partition/views/bank_partition
+
+# Synthesis
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/lsu_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/appledore_lsu.sdc
+export SYNTH_NETLIST_FILES = $(BUILD)/appledore_lsu/synth/appledore_lsu.v
+
+# Libraries and corners
+# The partition comes in as its placed abstract, one timing view a corner.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib $(PARTITION)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib $(PARTITION)_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PARTITION).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib $(PARTITION)_slow.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_SL
+
+# Floorplan
+# Across: two partitions of 102.6 um, each 4.32 um from the die edge and 10.8 um from the spine,
+# and a spine of 150 um. The spine's south edge holds about 3,450 pins and about 4,000 signals
+# cross its midline; at 60% of the M3, M5 and M7 tracks (64 a micron) these need 90 and 104 um,
+# and the rest is left for its logic and SRAMs. Up: two partitions of 205.2 um with 4.32 um to
+# the die edges and about 6.5 um between them. Both are whole numbers of sites and rows.
+export DIE_AREA = 0 0 385.452 425.52
+export CORE_AREA = 1.08 1.08 384.372 424.44
+export PARTITION_EDGE = 4.32
+export SPINE_CHANNEL = 10.8
+export SPINE_WIDTH = 150.012
+export SPINE_SRAM_OFFSET = 20.0
+export SRAM_CHANNEL = 3.24
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/cell_choice.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = $(SPINE_CHANNEL) $(PARTITION_EDGE)
+export MACRO_ROWS_HALO_X = $(SPINE_CHANNEL)
+export MACRO_ROWS_HALO_Y = $(PARTITION_EDGE)
+export PDN_TCL = $(FLOW_SCRIPTS)/top_grid.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/placement_timing.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_timing.tcl
+export CONSTRAINTS_FILE = $(SDC_FILE)

@@ -1,0 +1,100 @@
+# Implementation flow by level and stage
+#
+#   make -f flow/flow.mk bank_partition-place BUILD=/path/to/build
+#
+# Each stage keeps its database in BUILD/LEVEL/results, and make restarts from the first stage
+# whose inputs changed.
+
+BUILD ?= build
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR := $(abspath $(BUILD))
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_CELL_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*))
+SLVT_SLOW_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+slow_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2*.lib*))
+fast_LIBS := $(filter-out %_250407.lib.gz,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2*.lib*)))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+SCRIPTS := $(PROJECT_DIR)/flow/scripts
+
+# Levels
+bank_partition_SOURCES := $(PROJECT_DIR)/rtl/lsu_pkg.sv \
+                          $(PROJECT_DIR)/rtl/common/clock_gate.sv \
+                          $(PROJECT_DIR)/rtl/common/bank_sram.sv \
+                          $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv))
+bank_partition_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x32.lib
+bank_partition_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+bank_partition_FLOORPLAN_SCRIPTS := $(SCRIPTS)/cell_choice.tcl $(SCRIPTS)/partition_pins.tcl $(SCRIPTS)/partition_macros.tcl \
+                                    $(SCRIPTS)/partition_grid.tcl $(SCRIPTS)/scan_swap.tcl
+bank_partition_PLACE_SCRIPTS := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/placement_timing.tcl
+
+appledore_lsu_SOURCES := $(PROJECT_DIR)/rtl/lsu_pkg.sv \
+                         $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                         $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv)) \
+                         $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+appledore_lsu_BLACKBOXES := bank_partition
+appledore_lsu_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(BUILD_DIR)/bank_partition/views/bank_partition_slow.lib
+appledore_lsu_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BUILD_DIR)/bank_partition/views/bank_partition.lef
+appledore_lsu_FLOORPLAN_SCRIPTS := $(SCRIPTS)/cell_choice.tcl $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_macros.tcl \
+                                   $(SCRIPTS)/top_grid.tcl $(SCRIPTS)/scan_swap.tcl \
+                                   $(BUILD_DIR)/bank_partition/views/bank_partition_fast.lib
+appledore_lsu_PLACE_SCRIPTS := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/placement_timing.tcl
+
+# Stock flow on one level
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD_DIR) \
+       NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) WORK_HOME=$(BUILD_DIR)/$(1) \
+       RESULTS_DIR=$(BUILD_DIR)/$(1)/results LOG_DIR=$(BUILD_DIR)/$(1)/logs \
+       REPORTS_DIR=$(BUILD_DIR)/$(1)/reports OBJECTS_DIR=$(BUILD_DIR)/$(1)/objects
+
+define level_rules
+$(1)_RESULTS := $(BUILD_DIR)/$(1)/results
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-check $(1)-abstract
+$(1)-synth: $(BUILD_DIR)/$(1)/synth/$(1).v
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-place-report: $(BUILD_DIR)/$(1)/reports/placed.rpt
+$(1)-abstract: $(BUILD_DIR)/$(1)/views/$(1)_slow.lib $(BUILD_DIR)/$(1)/views/$(1)_fast.lib
+
+$(1)-check: $$($(1)_RESULTS)/3_place.odb $(BUILD_DIR)/$(1)/reports/placed.rpt
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $$($(1)_RESULTS)/3_place.def \
+	  --config $(PROJECT_DIR)/flow/$(1)/config.mk $$(addprefix --lef ,$(IMAGE_LEFS) $$($(1)_MACRO_LEFS))
+
+$(BUILD_DIR)/$(1)/views/$(1)_%.lib: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/block_abstract.tcl
+	mkdir -p $(BUILD_DIR)/$(1)/views
+	ABSTRACT_LIBS="$$($$*_LIBS) $$($(1)_MACRO_LIBS)" ABSTRACT_DB=$$($(1)_RESULTS)/3_place.odb \
+	ABSTRACT_SDC=$$($(1)_RESULTS)/3_place.sdc ABSTRACT_DIR=$(BUILD_DIR)/$(1)/views ABSTRACT_NAME=$(1) \
+	ABSTRACT_CORNER=$$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_EXE) -exit $(SCRIPTS)/block_abstract.tcl > $(BUILD_DIR)/$(1)/logs/abstract_$$*.log 2>&1
+
+$(BUILD_DIR)/$(1)/synth/$(1).v: $$($(1)_SOURCES) $$($(1)_MACRO_LIBS) $(PROJECT_DIR)/constraints/$(1).sdc \
+                                 $(TOOLS_DIR)/synth.tcl
+	$$(call synthesize,$(1),$$($(1)_SOURCES),$(SLOW_CELL_LIBS) $$($(1)_MACRO_LIBS),$(PROJECT_DIR)/constraints/$(1).sdc,$(BUILD_DIR)/$(1)/synth,$$($(1)_BLACKBOXES))
+
+$$($(1)_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/$(1)/synth/$(1).v $(PROJECT_DIR)/flow/$(1)/config.mk \
+                                  $$($(1)_FLOORPLAN_SCRIPTS)
+	rm -f $$($(1)_RESULTS)/1_* $$($(1)_RESULTS)/2_*
+	$$(call orfs,$(1)) do-yosys do-1_synth do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_SCRIPTS)
+	$$(call orfs,$(1)) do-place
+
+$(BUILD_DIR)/$(1)/reports/placed.rpt: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/report_placed.tcl $(SCRIPTS)/layout_image.tcl
+	RESULTS_DIR=$$($(1)_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	REPORT_LIBS="$(SLOW_CELL_LIBS) $(SLVT_SLOW_LIBS) $$($(1)_MACRO_LIBS)" \
+	  $(OPENROAD_EXE) -exit -threads $(NUM_CORES) $(SCRIPTS)/report_placed.tcl > $$@.tmp 2>&1
+	grep -H -o "Elapsed time: [0-9:.]*" $(BUILD_DIR)/$(1)/synth/synth.log $(BUILD_DIR)/$(1)/logs/[123]_*.log >> $$@.tmp || true
+	mv $$@.tmp $$@
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$($(1)_RESULTS)/3_place.def IMAGE_FILE=$(BUILD_DIR)/$(1)/placed.png \
+	IMAGE_LEFS="$(IMAGE_LEFS) $$($(1)_MACRO_LEFS)" openroad -no_init -exit $(SCRIPTS)/layout_image.tcl \
+	  > $(BUILD_DIR)/$(1)/logs/image.log 2>&1
+endef
+
+$(eval $(call level_rules,bank_partition))
+$(eval $(call level_rules,appledore_lsu))

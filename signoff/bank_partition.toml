@@ -7,6 +7,15 @@ synth = "build/bank_partition/synth/bank_partition.v"
 def = "build/bank_partition/final/bank_partition.def"
 gds = "build/bank_partition/final/bank_partition.gds"
 
+# Boundary delays come from the planned flat clock arrivals, counted from this block's clock pin
+[[timing.port]]
+name = "*"
+input_ns = [0.2, 0.62]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+against = "pin"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bank_partition.sdc"]

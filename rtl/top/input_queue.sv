@@ -17,7 +17,7 @@ module input_queue
   input  logic [LANES-1:0]        req_mask,
   input  logic [LANES*ADDR_W-1:0] req_addr,
   input  logic [LANES*DATA_W-1:0] req_data,
-  input  logic                    ret_waiting,
+  input  logic                    return_refused,
 
   input  logic                    pop,
 
@@ -141,12 +141,13 @@ module input_queue
 
   // Ready from next-cycle occupancy
   // It takes the pin as well as both reset stages, so it falls in the cycle after rst_n is
-  // sampled low and rises only once the logic behind the port has left reset.
+  // sampled low and rises only once the logic behind the port has left reset. It also stays low
+  // in the cycle after a line return was refused the issue slot, which lets the queue drain.
   always_ff @(posedge clk) begin
     if (!rst_pin_n || !rst_q1_n || !rst_q2_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= (count_next < COUNT_W'(DEPTH)) & ~ret_waiting;
+      req_ready <= (count_next < COUNT_W'(DEPTH)) & ~return_refused;
     end
   end
 

@@ -85,6 +85,7 @@ module issue_stage
 
   // Input queue
   logic                    pop;
+  logic                    return_refused;
   logic                    compare_present;
   logic                    compare_global;
   logic                    compare_atomic;
@@ -125,7 +126,7 @@ module issue_stage
     .req_mask        (req_mask),
     .req_addr        (req_addr),
     .req_data        (req_data),
-    .ret_waiting     (ret_waiting),
+    .return_refused  (return_refused),
     .pop             (pop),
     .compare_skip    (compared),
     .compare_skip_next (compared_next),
@@ -306,9 +307,10 @@ module issue_stage
   assign pop              = instruction_done;
 
   // Line return slot
-  // A return takes the slot only when the head cannot issue, and never inside a partly issued
-  // shared instruction. With two lane groups a return needs two passes, and the second one
-  // keeps the slot so that its beat is not split.
+  // The head keeps priority. A return takes the broadcast register when the head cannot issue or
+  // issues a global load group, which sends nothing to the partitions, and never inside a partly
+  // issued shared instruction. With two lane groups a return needs two passes, and the second
+  // one keeps the slot so that its beat is not split.
   logic [GROUP_W-1:0] return_group_q;
   logic [GROUP_W-1:0] return_first_group;
   logic [GROUP_W-1:0] return_group;
@@ -334,9 +336,19 @@ module issue_stage
     end
   end
 
-  assign take_return = issue_enable & ret_valid
-                     & (return_open_q | (~head_go & ~(started_q & ~global_op)));
-  assign ret_take    = take_return & ~return_more;
+  logic line_group_op;
+  logic shared_started;
+
+  assign line_group_op  = instruction.global_load & ~instruction.metadata_beat;
+  assign shared_started = started_q & ~global_op;
+
+  assign take_return    = issue_enable & ret_valid
+                        & (return_open_q | (~shared_started & (~head_go | line_group_op)));
+  assign ret_take       = take_return & ~return_more;
+
+  // A return that is offered and refused holds req_ready low from the next cycle, so the queue
+  // drains and the return gets the slot within the passes of at most three instructions.
+  assign return_refused = ret_valid & ~take_return;
 
   // Issue state
   always_ff @(posedge clk) begin
@@ -402,7 +414,7 @@ module issue_stage
           return_open_q  <= return_more;
           return_group_q <= return_next_group;
         end
-        bc_group <= pass_group;
+        bc_group <= take_return ? return_group : group_q;
       end
     end
   end else begin : g_one_group
@@ -502,66 +514,56 @@ module issue_stage
   );
 
   // Pass contents
-  logic                 pass_valid;
-  logic [GROUP_W-1:0]   pass_group;
-  logic [LANES-1:0]     hit_lanes;
-  logic [1:0]           lane_partition [LANES];
-  logic [2:0]           lane_bank      [LANES];
+  // A return and a head pass never share a cycle. Each side builds its own hit bits under its own
+  // strobe and the two are ORed, so take_return and head_pass reach the hit flops through the last
+  // gate only and not through the partition decode.
+  logic                    pass_valid;
+  logic [LANES-1:0]        head_hit;
   logic [PARTITIONS*L-1:0] hit_d;
-  logic [3*L-1:0]       bank_d;
-  logic [ROW_W*L-1:0]   row_d;
-  logic [4*L-1:0]       byte_enable_d;
-  logic [DATA_W*L-1:0]  data_d;
-  logic [2*LANES-1:0]   offset_d;
+  logic [2:0]              head_bank   [L];
+  logic [2:0]              return_bank [L];
+  logic [3*L-1:0]          bank_d;
+  logic [ROW_W*L-1:0]      row_d;
+  logic [4*L-1:0]          head_byte_enable;
+  logic [4*L-1:0]          byte_enable_d;
+  logic [DATA_W*L-1:0]     data_d;
+  logic [2*LANES-1:0]      offset_d;
 
   assign pass_valid = head_pass | take_return;
-  assign pass_group = take_return ? return_group : group_q;
-
-  always_comb begin
-    if (take_return) begin
-      hit_lanes = ret_lanes;
-    end else if (instruction.global_store) begin
-      hit_lanes = retire;
-    end else begin
-      hit_lanes = pending_q;
-    end
-  end
+  assign head_hit   = instruction.global_store ? retire : pending_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (take_return) begin
-        lane_partition[lane] = ret_slot[5*lane+3 +: 2];
-        lane_bank[lane]      = ret_slot[5*lane +: 3];
-        offset_d[2*lane +: 2] = ret_offset[2*lane +: 2];
-      end else begin
-        lane_partition[lane] = lane_slot[lane][4:3];
-        lane_bank[lane]      = lane_slot[lane][2:0];
-        offset_d[2*lane +: 2] = lane_offset[lane];
-      end
+      offset_d[2*lane +: 2] = take_return ? ret_offset[2*lane +: 2] : lane_offset[lane];
     end
   end
 
   // Byte and half-word store data are repeated across the word, which puts every byte at its
-  // own offset. The byte enables pick the copy that is written.
+  // own offset. The byte enables pick the copy that is written. A line return uses only the hit
+  // bits, the banks and the line, so its rows and data are left as the head's.
   always_comb begin
-    hit_d         = '0;
-    bank_d        = '0;
-    row_d         = '0;
-    byte_enable_d = '0;
-    data_d        = '0;
+    hit_d            = '0;
+    row_d            = '0;
+    head_byte_enable = '0;
+    data_d           = '0;
+    for (int slot = 0; slot < L; slot++) begin
+      head_bank[slot]   = '0;
+      return_bank[slot] = '0;
+    end
+
     for (int group = 0; group < LANE_GROUPS; group++) begin
-      if (pass_group == GROUP_W'(group)) begin
+      if (group_q == GROUP_W'(group)) begin
         for (int slot = 0; slot < L; slot++) begin
           int lane;
 
           lane = group * L + slot;
           for (int partition = 0; partition < PARTITIONS; partition++) begin
-            hit_d[partition*L + slot] = pass_valid & hit_lanes[lane]
-                                      & (lane_partition[lane] == 2'(partition));
+            hit_d[partition*L + slot] |= head_pass & head_hit[lane]
+                                       & (lane_slot[lane][4:3] == 2'(partition));
           end
-          bank_d[3*slot +: 3]         = lane_bank[lane];
-          row_d[ROW_W*slot +: ROW_W]  = lane_row[lane];
-          byte_enable_d[4*slot +: 4]  = take_return ? 4'b1111 : byte_enable[4*lane +: 4];
+          head_bank[slot]               = lane_slot[lane][2:0];
+          row_d[ROW_W*slot +: ROW_W]    = lane_row[lane];
+          head_byte_enable[4*slot +: 4] = byte_enable[4*lane +: 4];
           case (instruction.size)
             SIZE_BYTE: data_d[DATA_W*slot +: DATA_W] = {4{lane_data[lane][7:0]}};
             SIZE_HALF: data_d[DATA_W*slot +: DATA_W] = {2{lane_data[lane][15:0]}};
@@ -569,6 +571,26 @@ module issue_stage
           endcase
         end
       end
+
+      if (return_group == GROUP_W'(group)) begin
+        for (int slot = 0; slot < L; slot++) begin
+          int lane;
+
+          lane = group * L + slot;
+          for (int partition = 0; partition < PARTITIONS; partition++) begin
+            hit_d[partition*L + slot] |= take_return & ret_lanes[lane]
+                                       & (ret_slot[5*lane+3 +: 2] == 2'(partition));
+          end
+          return_bank[slot] = ret_slot[5*lane +: 3];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < L; slot++) begin
+      bank_d[3*slot +: 3]        = take_return ? return_bank[slot] : head_bank[slot];
+      byte_enable_d[4*slot +: 4] = take_return ? 4'b1111 : head_byte_enable[4*slot +: 4];
     end
   end
 
@@ -607,12 +629,14 @@ module issue_stage
   end
 
   // Broadcast register, payload
-  // The gates open whenever an instruction or a return is waiting. That covers every cycle with
-  // a pass and keeps the stall off these enables.
+  // The gates open whenever an instruction or a response is waiting. That covers every cycle
+  // with a pass and keeps the stall off these enables. We use ret_waiting rather than ret_valid
+  // because it comes straight from the response buffer's flops, while ret_valid waits for the
+  // pending table's outstanding bit.
   logic payload_enable;
   logic metadata_clk;
 
-  assign payload_enable = compared | ret_valid;
+  assign payload_enable = compared | ret_waiting;
 
   clock_gate u_metadata_gate (
     .clk         (clk),
@@ -665,7 +689,7 @@ module issue_stage
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (ret_valid),
+      .enable      (ret_waiting),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
     );
@@ -691,6 +715,8 @@ module issue_stage
 
   always_ff @(posedge clk) begin
     if (rst_q2_n) begin
+      assert (!(take_return && (head_pass || head_metadata)))
+        else $error("line return and head pass in one cycle");
       assert (!(bubble_q && bc_valid && bc_kind inside {PASS_LOAD, PASS_STORE, PASS_STORE_RMW,
                                                          PASS_ATOMIC}))
         else $error("SRAM pass in the cycle after a read-modify-write pass");

@@ -30,13 +30,13 @@ step() {
 step lock signoff lock
 
 # Function: design rules and bench at both levels
-step partition-function signoff run signoff/bank_partition.toml --only lock,design,bench --out "$BUILD/ci/so_partition_function"
-step top-function signoff run signoff/appledore_lsu.toml --only lock,design,bench --out "$BUILD/ci/so_top_function"
+step partition-function signoff run signoff/bank_partition.toml --only lock,design,bench,mutants --out "$BUILD/ci/so_partition_function"
+step top-function signoff run signoff/appledore_lsu.toml --only lock,design,bench,mutants --out "$BUILD/ci/so_top_function"
 
 # Flow at full size, as far as each level goes
-step partition-flow make BUILD="$BUILD" bank_partition-place
+step partition-flow make BUILD="$BUILD" bank_partition-place-report
 step partition-early signoff run signoff/bank_partition.toml --early "$BUILD/bank_partition/results/3_place.def" --out "$BUILD/ci/so_partition_early"
-step top-flow make BUILD="$BUILD" appledore_lsu-place
+step top-flow make BUILD="$BUILD" appledore_lsu-place-report
 step top-early signoff run signoff/appledore_lsu.toml --early "$BUILD/appledore_lsu/results/3_place.def" --out "$BUILD/ci/so_top_early"
 
 # Floorplan and scan targets

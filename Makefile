@@ -23,6 +23,7 @@ bench:
 
 # Protocol models
 model:
+	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	bash model/protocol/run.sh $(BUILD)/model
 
 # Floorplan and scan targets of both placed levels

@@ -10,6 +10,15 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 export OPENROAD_EXE := $(shell command -v laypnr)
 
+# Wire estimates and repair settings of every layout step
+export LAYER_PARASITICS_FILE := $(TOOLS_DIR)/layout_setup.tcl
+
+# Flow settings in the router's own options
+# Its tree builder spends skew on timing unless -max_skew bounds it. Each level's config names
+# the tree's cells (CTS_BUF_LIST) and the bound (CLOCK_SKEW_LIMIT, in ps), which the stock flow
+# expands when it reads the arguments.
+ROUTER_SETTINGS := 'CTS_ARGS=-sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew $$(CLOCK_SKEW_LIMIT)'
+
 # Synthesis
 # Scan flops come only from the scan swap, and DFFHQx4 has no scan twin. The make file hands over
 # RVT and LVT libraries alone, which leaves SLVT to layout repair.

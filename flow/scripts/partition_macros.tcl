@@ -10,7 +10,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set channel [expr {round($::env(SRAM_CHANNEL) * $dbu)}]
 set site_width 54
-set row_height 270
 
 # SRAMs in bank order
 set srams {}
@@ -28,10 +27,16 @@ set core_height [expr {[$core yMax] - [$core yMin]}]
 set columns [expr {int(ceil(double($count) / ($core_height / $height)))}]
 set per_column [expr {int(ceil(double($count) / $columns))}]
 
-# Column stack
-set stack_height [expr {$per_column * $height}]
-set bottom [expr {[$core yMin] + ($core_height - $stack_height) / 2}]
-set bottom [expr {$bottom - ($bottom - [$core yMin]) % $row_height}]
+# Column halves
+# The lower half of each column stands on the south edge of the core and the upper half hangs
+# from the north edge. The rows left over then form one band across the middle of the
+# partition, where the crossbar's wires between the two halves of the pin edge meet, and
+# where the first placement with centred columns overflowed its routes. SRAMs of one half stand
+# six M4 tracks apart, because a wire to the lowest pin of an SRAM that abuts another broke the
+# M4 spacing to the obstruction below it.
+set lower [expr {$per_column / 2}]
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set pitch [expr {$height + 6 * $m4_pitch}]
 
 set index 0
 foreach name $srams {
@@ -39,7 +44,11 @@ foreach name $srams {
   set position [expr {$index % $per_column}]
   set x [expr {[$core xMax] - ($columns - $column) * $width - ($columns - 1 - $column) * $channel}]
   set x [expr {$x - ($x - [$core xMin]) % $site_width}]
-  set y [expr {$bottom + $position * $height}]
+  if {$position < $lower} {
+    set y [expr {[$core yMin] + $position * $pitch}]
+  } else {
+    set y [expr {[$core yMax] - $height - ($per_column - 1 - $position) * $pitch}]
+  }
   place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -orientation R0
   [$block findInst $name] setPlacementStatus FIRM

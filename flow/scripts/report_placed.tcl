@@ -5,7 +5,11 @@ foreach library $::env(REPORT_LIBS) {
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(RESULTS_DIR)/3_place.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 # Area

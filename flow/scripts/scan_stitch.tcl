@@ -67,12 +67,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # A hardened block that the RTL joined to this input takes the chain after our own segment.
+  # Placement may have put buffers in front of the block; they go once it leaves them.
   set block_inputs {}
-  foreach load [$previous getITerms] {
-    if {[[[$load getInst] getMaster] isBlock]} { lappend block_inputs $load }
+  set feeders {}
+  set nets [list $previous]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend block_inputs $load
+      } elseif {[is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend feeders $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
   }
   foreach load $block_inputs {
     $load disconnect
+  }
+  foreach inst [lreverse $feeders] {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
   }
 
   # Flops
@@ -133,7 +153,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # Tie cells left without a load
   if {$tie_net ne "NULL"} {
     set tie [$tie_net getFirstOutput]
-    if {$tie ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]
+        && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
       odb::dbInst_destroy [$tie getInst]
       odb::dbNet_destroy $tie_net
     }

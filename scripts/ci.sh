@@ -33,9 +33,11 @@ step lock signoff lock
 step partition-function signoff run signoff/bank_partition.toml --only lock,design,bench,mutants --out "$BUILD/ci/so_partition_function"
 step top-function signoff run signoff/appledore_lsu.toml --only lock,design,bench,mutants --out "$BUILD/ci/so_top_function"
 
-# Flow at full size, as far as each level goes
-step partition-flow make BUILD="$BUILD" bank_partition-place-report
+# Flow at full size, as far as each level goes: the partition through routing and its views, the
+# top through placement
+step partition-flow make BUILD="$BUILD" bank_partition-place-report bank_partition-final bank_partition-views
 step partition-early signoff run signoff/bank_partition.toml --early "$BUILD/bank_partition/results/3_place.def" --out "$BUILD/ci/so_partition_early"
+step partition-route-check python3 scripts/check_route.py --level bank_partition --build "$BUILD"
 step top-flow make BUILD="$BUILD" appledore_lsu-place-report
 step top-early signoff run signoff/appledore_lsu.toml --early "$BUILD/appledore_lsu/results/3_place.def" --out "$BUILD/ci/so_top_early"
 

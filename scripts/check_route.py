@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+"""Holds a routed level to no router violation and no negative slack, unless signoff/pending lists it."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    if not path.is_file():
+        return set()
+    return {line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    reports = Path(args.build) / args.level / "reports"
+    listed = pending_keys(Path(args.pending))
+    failures = []
+
+    # Router violations
+    drc = reports / "5_route_drc.rpt"
+    if not drc.is_file():
+        failures.append(f"{drc} is missing")
+    else:
+        count = len(re.findall(r"^violation type:", drc.read_text(), re.M))
+        print(f"router violations: {count}")
+        if count and f"{args.level}:router_violations" not in listed:
+            failures.append(f"{count} router violations")
+
+    # Slack after extraction
+    final = reports / "6_final.rpt"
+    if not final.is_file():
+        failures.append(f"{final} is missing")
+    else:
+        text = final.read_text()
+        for kind in ("max", "min"):
+            found = re.search(rf"^worst slack {kind} (-?[\d.]+)", text, re.M)
+            if not found:
+                failures.append(f"no 'worst slack {kind}' line in {final}")
+                continue
+            slack = float(found[1])
+            print(f"worst slack {kind}: {slack} ps")
+            if slack < 0 and f"{args.level}:route_slack_{kind}" not in listed:
+                failures.append(f"negative {kind} slack {slack} ps")
+
+    for failure in failures:
+        print(f"FAIL {args.level}: {failure}")
+    print(f"{args.level}: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -109,7 +109,7 @@ class Design:
             seen.add(current)
             for inst, pin in self.nets[current]:
                 found.append((inst, pin))
-                if pin == "A" and self.master(inst).startswith(("BUF", "INV")):
+                if pin == "A" and self.master(inst).startswith(("BUF", "INV", "HB")):
                     pending.append(self.net_of.get((inst, "Y")))
         return found
 
@@ -120,7 +120,7 @@ class Design:
                        self.master(inst) == "bank_partition" and pin.startswith(("scan_out", "rsp_")))]
             if not drivers:
                 return None
-            if not self.master(drivers[0]).startswith(("BUF", "INV")):
+            if not self.master(drivers[0]).startswith(("BUF", "INV", "HB")):
                 return drivers[0]
             net = self.net_of.get((drivers[0], "A"))
         return None

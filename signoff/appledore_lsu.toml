@@ -7,6 +7,49 @@ synth = "build/appledore_lsu/synth/appledore_lsu.v"
 def = "build/appledore_lsu/final/appledore_lsu.def"
 gds = "build/appledore_lsu/final/appledore_lsu.gds"
 
+# Reset and scan pins have no budget of their own: they sit among the request and writeback pins
+# and take the request budget in and the writeback budget out
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.475]
+
+# Shift mode keeps each interface's functional budget
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "l1req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "l1rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/appledore_lsu.sdc"]

@@ -68,14 +68,14 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/placement_timing.tcl
 export SRAM_MASTERS = $(SRAM)
 export SRAM_CLOCK_DELAY = 0
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-export CLOCK_SKEW_LIMIT = 40
+export CLOCK_SKEW_LIMIT = 30
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_timing.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 
 # Timing repair after the tree and at global route
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # Finishing

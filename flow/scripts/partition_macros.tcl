@@ -1,9 +1,10 @@
 # SRAM columns along the east edge, pins facing west
 #
 # The SRAMs stand in columns at the east edge of the core, the last one flush with it, and in
-# bank order from the west column and the south end, so each bank's two SRAMs touch. R0 puts the
-# pins on the west side. A channel in front of each column's pins is kept free of rows (the row
-# halo equals its width), so the pins stay reachable from M5 and M6 over the columns to the west.
+# bank order from the west column and the south end, so each bank's two SRAMs stand together.
+# R0 puts the pins on the west side. A channel in front of each column's pins is kept free of
+# rows (the row halo equals its width), so the pins stay reachable from M5 and M6 over the
+# columns to the west.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

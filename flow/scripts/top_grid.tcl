@@ -31,5 +31,10 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells bank_partiti
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Pending table SRAMs
+# The core's M5 straps cross each SRAM's M4 supply bars only once or twice, and the register
+# files then sat 30 mV (4.8%) below the supply. Straps of their own every 2.16 um over them carry
+# the current up to the M6 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

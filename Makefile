@@ -33,3 +33,14 @@ check-floorplan: bank_partition-check appledore_lsu-check
 early: $(BUILD)/bank_partition/results/3_place.def $(BUILD)/appledore_lsu/results/3_place.def
 	signoff run signoff/bank_partition.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/bank_partition/results/3_place.def --out $(BUILD)/signoff/bank_partition-early
 	signoff run signoff/appledore_lsu.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/appledore_lsu/results/3_place.def --out $(BUILD)/signoff/appledore_lsu-early
+
+# The project's own checks: the design at 16 lanes a pass, outputs known after reset, scan shift
+.PHONY: lanes16 reset-x scan-shift
+lanes16:
+	BUILD=$(BUILD) bash scripts/run_lanes16.sh
+
+reset-x: $(BUILD)/bank_partition/synth/bank_partition.v $(BUILD)/appledore_lsu/synth/appledore_lsu.v
+	BUILD=$(BUILD) bash scripts/reset_x_check.sh
+
+scan-shift: $(BUILD)/bank_partition/results/3_place.odb $(BUILD)/appledore_lsu/results/3_place.odb
+	BUILD=$(BUILD) bash scripts/scan_shift.sh

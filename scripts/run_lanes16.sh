@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# The block at 16 lanes a pass, outside the signed-off configuration: CAS, atomics and conflicts runs
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+out=$BUILD/lanes16
+mkdir -p "$out"
+bash tests/kit_models.sh "$out/models" || exit 1
+
+# Package with 16 lanes a pass
+sed 's/^\(\s*parameter int LANES_PER_PASS\s*=\s*\)32;/\116;/' rtl/lsu_pkg.sv > "$out/lsu_pkg.sv"
+if ! grep -q 'parameter int LANES_PER_PASS = 16;' "$out/lsu_pkg.sv"; then
+    echo "FAIL: LANES_PER_PASS was not set to 16 in $out/lsu_pkg.sv"
+    exit 1
+fi
+{
+    echo "$out/lsu_pkg.sv"
+    ls rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv macros/*.sv
+    cat "$out/models/models.f"
+} > "$out/design.f"
+
+failed=0
+
+# $1 bench top, then its files: builds it into $out/$1
+build() {
+    local top=$1
+    shift
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${BUILD_THREADS:-4}" \
+            --top-module "$top" -f "$out/design.f" "$@" -Mdir "$out/$top" > "$out/$top.build.log" 2>&1; then
+        echo "$top: FAIL, no build at 16 lanes a pass, see $out/$top.build.log"
+        failed=1
+        return 1
+    fi
+}
+
+# $1 name, $2 pass line, then the command: runs it and judges its log
+run() {
+    local name=$1
+    local verdict=$2
+    shift 2
+    if "$@" > "$out/$name.log" 2>&1 && grep -q "^$verdict" "$out/$name.log"; then
+        echo "$name: pass"
+    else
+        echo "$name: FAIL, see $out/$name.log"
+        grep -m10 -E '^error|Error' "$out/$name.log"
+        failed=1
+    fi
+}
+
+# Operand beat and CAS, with lanes i and i + 16 sharing compare register slots
+if build cas_lanes16_tb tests/cas_lanes16_tb.sv; then
+    run cas "CAS CHECK PASS" "$out/cas_lanes16_tb/Vcas_lanes16_tb"
+fi
+
+# Runs of the block's own bench
+if build appledore_lsu_tb model/lsu_model_pkg.sv tb/*.sv; then
+    for test in atomics conflicts; do
+        run "$test" "BENCH PASS" "$out/appledore_lsu_tb/Vappledore_lsu_tb" "+test=$test"
+    done
+fi
+
+exit $failed

@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Scan shift through every chain of both placed levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+out=$BUILD/scan_shift
+mkdir -p "$out"
+
+if [ -z "${OPENROAD_EXE:-}" ]; then
+    echo "error: OPENROAD_EXE is not set; the make include in tools/ sets the router's command"
+    exit 1
+fi
+bash tests/kit_models.sh "$out/models" || exit 1
+
+failed=0
+
+# Netlists from the placed databases
+for level in bank_partition appledore_lsu; do
+    database=$BUILD/$level/results/3_place.odb
+    if [ ! -f "$database" ]; then
+        echo "$level: FAIL, $database is missing (run the flow to placement)"
+        failed=1
+        continue
+    fi
+    if ! NETLIST_DB=$database NETLIST_FILE=$out/$level.v "$OPENROAD_EXE" -exit -no_init tests/write_netlist.tcl \
+            > "$out/${level}_netlist.log" 2>&1; then
+        echo "$level: FAIL, no netlist written, see $out/${level}_netlist.log"
+        failed=1
+    fi
+
+    # The stitcher names each lockup latch after its output net, which C++ models can't hold
+    perl -pi -e 's/^(\s*DLL\w+\s+)(scan_lockup_\w+)(\s*\()/$1$2_latch$3/' "$out/$level.v"
+done
+[ "$failed" -eq 0 ] || exit 1
+
+# $1 level, $2 the partitions it holds, then its netlists: traces the chains and shifts a pattern
+# through them
+shift_level() {
+    local level=$1
+    local blocks=$2
+    shift 2
+    local folder=$out/$level
+    mkdir -p "$folder"
+
+    echo "$level chains:"
+    if ! python3 tests/scan_chains.py --top "$level" --blocks "$blocks" --include "$folder/scan_chains.svh" "$@" | tee "$folder/chains.rpt"; then
+        echo "$level: FAIL, the chains are not as stitched"
+        failed=1
+    fi
+
+    {
+        printf '%s\n' "$@"
+        ls macros/*.sv
+        cat "$out/models/models.f"
+        echo tests/scan_shift_tb.sv
+    } > "$folder/files.f"
+
+    # The top's model compiles in minutes only in small functions and without optimization
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${BUILD_THREADS:-4}" \
+            --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+            --top-module scan_shift_tb "+incdir+$folder" -f "$folder/files.f" -Mdir "$folder/obj" \
+            > "$folder/build.log" 2>&1; then
+        echo "$level: shift FAIL, no build, see $folder/build.log"
+        failed=1
+        return
+    fi
+    if "$folder/obj/Vscan_shift_tb" +verilator+error+limit+100 > "$folder/shift.log" 2>&1 \
+            && grep -q '^SCAN SHIFT PASS' "$folder/shift.log"; then
+        echo "$level: shift pass"
+    else
+        echo "$level: shift FAIL, see $folder/shift.log"
+        grep -m10 -E 'Error|FAIL' "$folder/shift.log"
+        failed=1
+    fi
+}
+
+shift_level bank_partition 0 "$out/bank_partition.v"
+
+# The top runs with the partitions' placed netlist in each of its four instances
+shift_level appledore_lsu 4 "$out/appledore_lsu.v" "$out/bank_partition.v"
+
+exit $failed

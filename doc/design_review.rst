@@ -7,7 +7,8 @@ They worked concrete cases through it and reported only faults that they could s
 failing case. The plan was then fixed, and *Appledore-LSU specification* carries each fix below.
 
 Bench runs are named by their plusarg (``test=NAME``). The Murphi models are the L1 protocol model
-and the issue pipeline model.
+and the issue pipeline model of *Appledore-LSU protocol models*. Flow runs are named by their
+number in the run table. Where nothing covers a row yet, it says so.
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -30,18 +31,19 @@ and the issue pipeline model.
      - An atomic issued in cycle *t* reads its SRAM in *t*\ +2 and writes in *t*\ +3, while a load
        issued in *t*\ +1 to the same SRAM reads in *t*\ +3 on the same single port.
      - moderate
-     - The cycle after an atomic or sub-word store pass carries no SRAM pass. Alignment and
-       line-return passes may fill it.
+     - The cycle after an atomic or sub-word store pass carries no SRAM pass. An alignment pass
+       may fill it, and so may a line return when the next instruction has not started.
      - ``test=atomics`` and ``test=random``, with the bank assertion that no SRAM is accessed twice
        in one cycle
    * - R3
      - With 8 credits a global load over 32 lines reserved all 8 and waited, and its responses could
        not return while it was the current instruction, so no credit came back.
      - serious
-     - A line return takes any cycle in which no instruction can issue a pass. (The second review
-       bounded this further, see case S4.)
-     - the issue pipeline model, ``test=credits`` with 2 credits and a 32-line load,
-       ``test=line_priority``, and the global-load throughput of ``test=workload``
+     - A line return takes any cycle in which the head instruction sends nothing to the partitions,
+       including the cycle of a global load group. The second review bounded the wait, see S4.
+     - ``test=credits`` with 2 credits and a 32-line load, ``test=line_priority``, and the
+       global-load throughput of ``test=workload``. The issue pipeline model covers the earlier
+       rule only.
    * - R4
      - With ``l1req_ready`` registered at the pin the block learned of acceptance a cycle late, so
        id 5 was sent twice when ready stayed high for two cycles, or lost when it fell.
@@ -49,7 +51,8 @@ and the issue pipeline model.
      - ``l1req_ready`` drives the L1 output register's clock-gate enable directly, within the
        572 ps that its input delay leaves.
      - ``test=global_loads`` and ``test=global_stores`` with ``l1req_ready`` toggled at random and
-       every id scoreboarded, and the path in sign-off timing
+       every id scoreboarded, and the path in the top's placement timing (run 4). Sign-off timing
+       is not run yet.
    * - R5
      - When ``l1req_ready`` fell, about five store lines were already on their way to a four-entry
        queue, which overflowed.
@@ -65,13 +68,14 @@ and the issue pipeline model.
      - The handshake registers take the reset pin directly, the credit counter leaves reset with the
        first stage, and the specification gives the minimum reset length and the first edge at
        which a credit counts.
-     - ``test=reset`` and the L1 protocol model
+     - ``test=reset``, ``test=credits``, the L1 protocol model and the issue pipeline model
    * - R7
      - At 16 lanes a pass the compare register held lanes 16 to 31 when the compare-and-swap's first
        pass ran, and lane 0 compared against lane 16's value.
      - moderate
      - The compare register has 32 lanes at both settings and is written by lane number.
-     - ``test=atomics`` at ``LANES_PER_PASS`` = 16
+     - not run yet. The case needs ``test=atomics`` on a build with ``LANES_PER_PASS`` set to 16
+       in the package, which is not part of the signed-off bench.
    * - R8
      - Counted from the clock pin, the writeback output missed its budget by about 240 ps and input
        hold missed by about 220 ps, with port registers about 600 ps down the tree.
@@ -80,22 +84,22 @@ and the issue pipeline model.
        latency is not charged against them, and the insertion limit is what the neighbours rely
        on. The integration notes publish that mean arrival, and the port registers stay within
        30 ps of it to bound hold delay.
-     - the sign-off clocks check, the insertion and skew script, and hold at both corners
+     - run 5 for the partition's own tree. The flat insertion, skew and hold checks are not run
+       yet.
    * - R9
      - With 60% of the period given to the top, 381 ps remained from the partition's clock pin, and
        a 280 ps tree with clock-to-output and uncertainty took 384 ps.
      - moderate
      - Partition boundary delays are derived from the planned flat clock arrivals, and flat timing
        across both levels is the judge.
-     - the flat timing run, in all modes and corners
+     - run 5 for the partition alone. Flat timing across both levels is not run yet.
    * - R10
      - The top's flops came to about 21,000 and the matrix alone to about 24,000 cells, near 60,000
        against the estimate of 38,000.
      - moderate
      - The compare stage registers only pair bits and decoded fields and leaves the payload in the
        input queue, and the specification keeps a cell breakdown by unit.
-     - the first synthesis of both levels, recorded against the breakdown before
-       ``LANES_PER_PASS`` is set
+     - run 1, recorded against the breakdown, which kept ``LANES_PER_PASS`` at 32
 
 The pipeline and issue rules were then refined for the RTL and reviewed again in the same way,
 which found five more cases.
@@ -113,7 +117,8 @@ which found five more cases.
        overflow the smaller register-file buffer.
      - The threshold of three credits applies to each operation that reserves a beat,
        configuration reads included.
-     - not built yet (first ECO), the rule and its test plan are in the specification
+     - not run yet, because the first ECO is not built. The rule and its test plan are in the
+       specification.
    * - S2
      - A two-entry input queue with a registered ``req_ready`` accepted only one request every other
        cycle.
@@ -129,9 +134,11 @@ which found five more cases.
    * - S4
      - Line returns with priority over new instructions could delay an accepted shared load beyond
        its 8-cycle limit.
-     - A line return takes only cycles in which no accepted instruction can issue, and
-       ``req_ready`` is held low while a response waits.
-     - ``test=line_priority``
+     - The head instruction keeps priority over line returns, and ``req_ready`` is held low in the
+       cycle after a return was refused the issue slot, so the wait is bounded by the passes of at
+       most three accepted instructions.
+     - ``test=line_priority`` and ``test=random``. The issue pipeline model checks the earlier rule,
+       which held ``req_ready`` low while any response was buffered.
    * - S5
      - An empty lane mask returned a beat for a shared load but none for a global load.
      - Every load and atomic with an empty mask returns one beat with ``wb_mask`` zero and reserves

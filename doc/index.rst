@@ -13,3 +13,5 @@ ASAP7 at 1.05 GHz as a top level with four bank partitions.
   and the register file must do
 - `Design review <design_review.rst>`_: the review findings, their fixes and the tests that cover
   them
+- `Protocol models <protocol_models.rst>`_: the two Murphi models of the L1 protocol and the issue
+  pipeline, what they leave out, and their results

@@ -161,9 +161,11 @@ other than the valid bits carry meaning only while their valid is 1.
 
 Request
    The block places no rule on ``req_valid`` or the payload between transfers. ``req_ready`` is 1
-   in a cycle when the input queue will have a free entry after the previous cycle, the block is
-   out of reset and no line response is waiting in the block. Full-word shared loads and stores
-   without conflicts are accepted at one a cycle while credits are available.
+   in a cycle when the input queue will have a free entry after the previous cycle and the block is
+   out of reset. It is also held low in the cycle after a line return was refused the issue slot,
+   so that a buffered response is never held back for long (*Appledore-LSU specification*, section
+   Line returns). Full-word shared loads and stores without conflicts are accepted at one a cycle
+   while credits are available.
 
 Writeback
    A beat is one cycle with ``wb_valid`` high. There is no ready signal, and the register file must
@@ -404,27 +406,28 @@ and to unused indices are ignored.
      - ``CREDITS``
      - read only
      - 0
-     - available credits, zero-extended
+     - available credits, zero-extended, read before the read reserves its own credit
    * - 4
      - ``INSTRUCTIONS``
      - read only
      - 0
-     - non-configuration requests issued
+     - non-configuration requests, counted at issue, reserved operations included
    * - 5
      - ``PASSES``
      - read only
      - 0
-     - partition passes (SRAM, operand, alignment and line-return passes)
+     - every partition pass, compare-and-swap operand, alignment and line-return passes included,
+       but no metadata-only beat (a configuration read or an empty-mask load or atomic)
    * - 6
      - ``CONFLICT_PASSES``
      - read only
      - 0
-     - shared passes after the first of each lane group (loads, stores, atomics)
+     - shared passes after the first of their lane group (loads, stores, atomics)
    * - 7
      - ``LINE_REQUESTS``
      - read only
      - 0
-     - line requests, counted when their group issues
+     - line requests, counted when their request-queue entry is allocated
    * - 8 to 31
      - unused
      - read only
@@ -462,7 +465,8 @@ and to unused indices are ignored.
      - read as 0
 
 The counters are 32 bits wide, wrap, and are cleared only by reset. An event counts when
-``COUNT_ENABLE`` is 1 in the cycle in which it happens.
+``COUNT_ENABLE`` is 1 in the cycle in which it happens. When a ``STATUS`` bit is set and cleared in
+the same cycle, the set wins.
 
 
 Timing
@@ -470,8 +474,8 @@ Timing
 
 Cycle 0 is the cycle of a request's transfer. A shared load without conflicts has ``wb_valid`` high
 in cycle 7, and the limit is 8 cycles, plus one for each further conflict way. This holds when no
-earlier request still has passes to issue in cycle 2 and a credit is available, and line responses
-do not delay it. Each pass of an earlier request that is still issuing adds a cycle, and the cycle
+earlier request still has passes to issue in cycle 2 and a credit is available. Line returns never
+delay it. Each pass of an earlier request that is still issuing adds a cycle, and the cycle
 after an atomic or sub-word store pass carries no SRAM pass.
 
 The block accepts one request a cycle and issues one pass a cycle. A shared instruction takes one
@@ -554,8 +558,8 @@ address or resource, and says where the order is free.
    * - configuration write against operations in flight
      - A write affects all requests accepted after it and no request accepted before it.
    * - configuration read against operations in flight
-     - A read returns the state after all earlier requests have issued, before its own credit is
-       taken. ``CREDITS`` may or may not include ``wb_credit`` pulses of the last few cycles.
+     - A read returns the state after all earlier requests have issued. ``CREDITS`` may or may not
+       include ``wb_credit`` pulses of the last few cycles.
        ``PASSES`` and ``STATUS.UNEXPECTED_ID`` may or may not include line responses of earlier
        global loads that arrive around the read, so that order is free.
    * - compare-and-swap pairing
@@ -568,13 +572,16 @@ address or resource, and says where the order is free.
        that lane, which is undefined after reset.
    * - L1 response with an id that is not outstanding
      - The response is taken and dropped, with no beat and no change of credits, and
-       ``STATUS.UNEXPECTED_ID`` is set. A second response for an id counts as not outstanding, but
-       once the id has been given to a new load the block cannot tell, so the L1 must not repeat a
-       response.
+       ``STATUS.UNEXPECTED_ID`` is set. The id is checked when the response reaches the head of the
+       response buffer. An id stops being outstanding when its response is taken into the buffer,
+       and its pending entry is freed when the line return issues. A second response for an id
+       therefore counts as not outstanding, but once the id has been given to a new load the block
+       cannot tell, so the L1 must not repeat a response.
    * - credits running out
-     - An operation waits at issue while no credit is available, and a global load also waits
-       before each line. Nothing is dropped. Requests behind it wait in the input queue, and
-       ``req_ready`` falls when the queue is full. Line returns of earlier loads still go out.
+     - In this revision every operation waits at issue while no credit is available, configuration
+       writes and stores included, and a global load also waits before each line. Nothing is
+       dropped. Requests behind it wait in the input queue, and ``req_ready`` falls when the queue
+       is full. Line returns of earlier loads still go out.
    * - more than 127 credits
      - The counter stays at 127 and the extra credits are lost. This is a protocol error of the
        register file.
@@ -587,6 +594,7 @@ address or resource, and says where the order is free.
      - The request is accepted, returns no beat, uses no credit and sets ``STATUS.BAD_OP`` in
        request order.
 
-``STATUS.BAD_OP`` and ``STATUS.CAS_ORDER`` are set in request order, and a configuration read after
-the offending request sees them. The counters ``INSTRUCTIONS``, ``CONFLICT_PASSES`` and
-``LINE_REQUESTS`` and the shared passes counted in ``PASSES`` also follow request order.
+``STATUS.BAD_OP`` and ``STATUS.CAS_ORDER`` are set when the offending request issues, so in
+request order, and a configuration read after it sees them. The counters ``INSTRUCTIONS``,
+``CONFLICT_PASSES`` and ``LINE_REQUESTS`` and the shared passes counted in ``PASSES`` also follow
+request order.

@@ -1,6 +1,6 @@
-===============
-Protocol models
-===============
+=============================
+Appledore-LSU protocol models
+=============================
 
 The L1 line protocol and the issue stage that reads and later writes its state are checked with two
 small Murphi models in ``model/protocol``. The L1 protocol model works at the level of messages
@@ -82,6 +82,13 @@ pipeline model.
 
 Issue pipeline model
 ====================
+
+This model has not been brought up to date with the design's line-return rule. It checks the
+earlier rule, in which a line return took only a cycle in which no instruction could issue a pass
+and ``req_ready`` was held low while any response was buffered. The design now lets a return share
+the cycle of a global load group and holds ``req_ready`` low only in the cycle after a return was
+refused the issue slot (*Appledore-LSU specification*, section Line returns). That rule and its
+bound on the wait are checked by the testbench alone.
 
 Each rule firing is one clock cycle. Its inputs are the request handshake, the L1's ready and the
 id it answers, the register file's credit pulse and the reset pin. The model holds these parts of
@@ -172,7 +179,7 @@ What the models leave out
 - configuration operations, empty masks, compare-and-swap pairing, sub-word shared stores (spaced
   like an atomic) and the status and event counters
 - responses with an unknown or repeated id, which the models treat as an error of the L1 and never
-  produce, so the drop path is left to the testbench
+  produce, so the drop path is left to the testbench's ``config`` run
 - the request queue's full depth of 6 (2 are modelled), which matters for throughput and not for
   order or deadlock
 - resets longer than 3 cycles, which only repeat the state reached once every stage is in reset
@@ -183,7 +190,8 @@ What the models leave out
 Decisions
 =========
 
-The specification left some points open, and the models settle them as follows.
+The specification left some points open, and the models settle them as follows. Decisions 2 and 3
+are the earlier line-return rule that the issue pipeline model still checks.
 
 1. An id stops being outstanding when its response is taken into the buffer. Its pending entry is
    freed, and may be given to a new load, only when the line return issues. A second response for
@@ -203,8 +211,8 @@ The specification left some points open, and the models settle them as follows.
 
 A buffered response waits at most for the remaining passes of the instructions already accepted,
 which are at most three. In the model that is 8 cycles (a limit of 7 fails and 8 passes), after the
-rest of an atomic, a two-line global load and a second atomic. In the design the same rule gives a
-bound in passes, and it grows with the pass counts of those three instructions.
+rest of an atomic, a two-line global load and a second atomic. In the design the bound is also
+counted in passes of at most three instructions, and it grows with their pass counts.
 
 
 Results
@@ -228,7 +236,7 @@ using Rumur 2025.02.02 and GCC 12.4.
    * - issue pipeline
      - 2,017,767
      - 105 s
-     - no error
+     - no error, for the earlier line-return rule
 
 Neither model found a counterexample to the rules of the specification. To check that the
 properties catch the faults they are meant for, we changed one rule at a time in a copy of each

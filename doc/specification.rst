@@ -159,8 +159,8 @@ empty, so its single register always belongs to the instruction that issues next
 
 ``req_ready`` comes straight from a register. It is 1 in cycle *t*\ +1 when the queue will hold at
 most two entries after cycle *t*'s accept and retire, the block is out of reset, and no line
-response is waiting. With three entries the block accepts one request a cycle (see Queue depths
-under Derivations).
+return was refused the issue slot in cycle *t* (see Line returns). With three entries the block
+accepts one request a cycle (see Queue depths under Derivations).
 
 
 Issue stage
@@ -203,8 +203,8 @@ Read-modify-write spacing
 The SRAMs are single-port without a write mask. An atomic pass and a sub-word shared store pass
 (byte or half-word) therefore read in cycle 4 and write at the end of cycle 5, and the issue stage
 keeps a one-cycle busy flag so that the next cycle carries no SRAM pass (load, store or atomic). An
-alignment pass, a line-return pass or a metadata-only pass may take that cycle. Full-word stores and
-loads run one pass a cycle.
+alignment pass or a metadata-only pass may take that cycle, and so may a line return when the head
+instruction has not started yet. Full-word stores and loads run one pass a cycle.
 
 Global accesses
 ---------------
@@ -239,28 +239,33 @@ because a valid/ready sender must know in the same cycle whether its request was
 Writeback credits
 -----------------
 
-A 7-bit counter holds the available credits. It adds one for each ``wb_credit`` pulse and subtracts
-one for each beat reserved at issue: a shared load, an atomic, a configuration read and an
-empty-mask global load reserve at their first pass, and a global load reserves one for each line
-group. In the base revision all operations, stores included, wait while the counter is 0, and a
-global load also waits at each group. The counter saturates at 127.
+A 7-bit counter holds the available credits. Each ``wb_credit`` pulse is registered once and then
+added, and one credit is subtracted for each beat reserved at issue. A shared load, an atomic, a
+configuration read and an empty-mask global load reserve at their first pass, and a global load
+reserves one for each line group. Which operations wait for credits is given in *Appledore-LSU
+interface*, section Ordering and shared resources. The counter saturates at 127.
 
 Line returns
 ------------
 
-A line response is taken into a two-entry response buffer. The pending table is read with the id of
-the entry that will be the buffer's head in the next cycle, so the scatter map is ready when the
-return may issue. A line-return pass takes the issue slot only in a cycle in which no instruction
-can issue a pass. That is the case when the queue holds no compared instruction, or when the head
-instruction waits for credits, a free pending entry or request-queue space. A partly issued shared
-instruction is not interrupted (its read-modify-write bubbles stay empty), and a global
-instruction that can issue its next group keeps the slot.
+A line response is taken into a two-entry response buffer. The pending table is read with the id
+of the entry that will be the buffer's head in the next cycle, so the scatter map is ready when the
+return may issue.
 
-This priority would let a stream of instructions hold a response back indefinitely, so
-``req_ready`` is held low while a response is buffered. The accepted instructions then drain and
-the slot frees. An accepted conflict-free shared load is therefore not delayed by a line return.
-Returns are still needed while instructions wait, because a global load with more lines than there
-are credits waits for credits that only its returns can free.
+A line-return pass takes the issue slot in any cycle in which the head instruction issues no
+partition pass and no metadata-only beat, that is, when the head cannot issue or issues a global
+load group, and never inside a partly issued shared instruction. The head keeps priority, so an
+accepted conflict-free shared load is never delayed by a return and keeps its 7-cycle latency.
+``req_ready`` is held low in the cycle after a return was offered and refused the slot, so the
+accepted instructions drain. The wait is bounded by the remaining passes of at most three accepted
+instructions (at most 189 cycles, 71 seen in the bench's random runs).
+
+Returns are needed while instructions wait, because a global load with more lines than there are
+credits waits for credits that only its returns can free. Since a load group sends nothing to the
+partitions, a return can share its cycle, and coalesced global loads run at one line a cycle. The
+bench's ``workload`` run measures ``coalesced_global_loads_per_cycle`` at 1.0, against 0.38 under
+the earlier rule that held ``req_ready`` low while any response was buffered (*Appledore-LSU design
+review*, finding R3).
 
 A line-return pass carries the entry's valid lanes as hit bits (for partition *p* only the lanes
 whose slot is in that partition), the bank ``slot[2:0]`` of each lane and the line slices
@@ -343,7 +348,8 @@ All inputs go straight into registers and all outputs come from registers.
    * - ``pass_data``
      - in
      - 32L
-     - store data shifted to its byte lanes, atomic operands, swap values or compare values
+     - store data (a byte or half-word repeated across the word, the byte enables pick the
+       bytes), atomic operands, swap values or compare values
    * - ``pass_line``
      - in
      - 256
@@ -462,8 +468,37 @@ grouped by lane, and reset is one of them. Clock and scan sit on the south short
 of the west corner. From west to east the partition holds the pin-edge registers, the crossbar and
 bank logic, and the SRAM columns along the east edge with their pins facing west. Four columns of
 four SRAMs fit the height, each bank's two SRAMs are adjacent, and each column has a routing
-channel in front of its pins. The partition routes on M1 to M6. The planned outline is 116 × 232 um
-(see Derivations) and is set again from the first synthesis.
+channel in front of its pins. The partition routes on M1 to M6. The outline is 110.16 × 220.32 um
+(see Derivations).
+
+The routed partition (run 5) meets its figures as follows. Setup and hold are the flow's own
+report after extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Routed
+     - Target
+   * - standard cells, taps included, without fill
+     - 56,557
+     -
+   * - utilization
+     - 55%
+     - 55%
+   * - SLVT share
+     - 6.6%
+     - at most 28%
+   * - worst setup slack
+     - +11.2 ps
+     - at least 0
+   * - worst hold slack
+     - +3.9 ps
+     - at least 0
+   * - clock network delay from the partition's clock pin
+     - about 240 to 250 ps
+     - at most 260 ps
 
 Top floorplan
 -------------
@@ -560,9 +595,9 @@ input). Chains are inserted after synthesis, and the RTL ties ``scan_out`` low.
 
 In shift mode ``scan_en`` is held at 1 by case analysis, which also opens the clock gates, and the
 functional ports are constrained to the 10 ns clock. ``scan_en`` drives thousands of scan enables
-and needs a separate buffer tree. From the planned flop counts (see Cell breakdown) a partition
-chain holds about 670 flops and a top segment about 3,100. A full chain is therefore about 5,800
-flops, and one load takes about 58 us at 100 MHz.
+and needs a separate buffer tree. From the synthesized flop counts (see Cell breakdown) a partition
+chain holds about 650 flops and a top segment about 3,100. A full chain is therefore about 5,700
+flops, and one load takes about 57 us at 100 MHz.
 
 
 Power
@@ -608,29 +643,31 @@ Derivations
 Partition outline
 -----------------
 
-The outline must hold the 16 SRAMs and the cells at 55% utilization. We count scan flops at the
-kit's ``SDFHx1`` (0.3645 um²) and other cells at a planning mean of 0.12 um², between a
-``NAND2xp5`` (0.058 um²) and an ``AO22x1`` (0.131 um²). For the requirements' estimate of 58,000
-cells, about 5,400 of them flops::
+The outline must hold the 16 SRAMs and the cells at 55% utilization. The core was sized from the
+synthesized cell area of run 1 (5,222 um²) and the 16 SRAMs. Each of the 5,224 flops grows by
+0.073 um² when it is swapped for a scan flop::
 
+   cells    5,222 + 5,224 × 0.073 um²            =  5,603 um²
    SRAMs    16 × 8.36 um × 42.0 um               =  5,618 um²
-   flops    5,400 × 0.3645 um²                   =  1,968 um²
-   other    52,600 × 0.12 um²                    =  6,312 um²
-   core     (5,618 + 1,968 + 6,312) / 0.55       = 25,269 um²
-   outline  width w, height 2w, 2w² = 25,269     →  w = 112.4 um
+   core     (5,603 + 5,618) / 0.55               = 20,402 um²
 
-We round up to 116 × 232 um (26,912 um²), which leaves about 11% more cell area for repair. The
-height also fits the SRAM columns, four SRAMs of 42.0 um (168 um) with room for their gaps, and the
-four columns take 4 × 8.36 = 33.4 um of the width plus their channels. The outline from the first
-synthesis is to be measured.
+A 2:1 die with 1.08 um margins, on whole sites and rows, comes to 102.6 × 205.2 um, whose core of
+100.4 × 203.0 um holds 20,393 um². The core height fits a column of four SRAMs of 42.0 um
+(168 um) with room for their gaps, and the four columns take 4 × 8.36 = 33.4 um of the width
+plus their channels. A first estimate from the requirements' 58,000 cells gave 116 × 232 um.
+
+That die placed at 59% and, once the clock tree and timing repair had added their cells, came to
+62% and overflowed in global route across the middle of the crossbar. The core is therefore sized
+from the routed cell area instead: about 12,900 um² of cells and SRAMs at 55% needs 23,400 um²,
+which gives a die of 110.16 × 220.32 um. The routed partition (run 5) sits at 55%.
 
 Pin tracks
 ----------
 
 The partition's west edge carries 1,834 input and 1,344 output bits plus reset, 3,179 pins. Along
-232 um, M4 at a 48 nm pitch offers 4,833 tracks and M6 at 64 nm offers 3,625, 8,458 in all. The pins
-take 38% of them. The spine meets each partition over the same 232 um on the same horizontal layers,
-and the same share holds there.
+205.2 um, M4 at a 48 nm pitch offers 4,275 tracks and M6 at 64 nm offers 3,206, 7,481 in all. The
+pins take 42% of them. The spine meets each partition over the same 205.2 um on the same horizontal
+layers, and the same share holds there.
 
 Spine width
 -----------
@@ -665,8 +702,10 @@ the die's midline inside the spine are these.
 We round this to 4,000, which needs 4,000 / 38.5 = 104 um. The south edge carries the request and
 writeback ports with clock, reset and scan, 3,450 pins, which need 3,450 / 38.5 = 90 um. We plan
 150 um, which leaves room for the top's cells at low density and for the ECOs, and we check it with
-the global router. The die is then at most 12 + 116 + 12 + 150 + 12 + 116 + 12 = 430 um wide and
-12 + 232 + 12 + 232 + 12 = 500 um tall, an aspect ratio of 1.16.
+the global router. With the partition's outline the die is at most 12 + 110.16 + 12 + 150 + 12 +
+110.16 + 12 = 418 um wide and 12 + 220.32 + 12 + 220.32 + 12 = 477 um tall. The placed top of run 4,
+on the first partition outline, was 385.45 × 425.52 um; on the routed partition (run 6) it is
+400.57 × 455.76 um, an aspect ratio of 1.14.
 
 Queue depths
 ------------
@@ -714,12 +753,13 @@ as the SRAM power is.
 Cell breakdown
 ==============
 
-Flops are counted from the register widths. Other logic is estimated at about 0.75 cells a bit for
+Flops are counted from the register widths. Other logic was planned at about 0.75 cells a bit for
 each input of a one-hot AND-OR select, 1.4 cells a bit for an equality compare and 600 cells for a
 32-bit atomic unit. Clock-tree, hold and repair buffers are not counted. The requirements estimate
-58,000 cells a partition and 38,000 in the top. This count puts the partition lower and the top
-more than twice as high, mainly because of the 496-pair matrix and the wide queues. The first
-synthesis of both levels is compared with this table before ``LANES_PER_PASS`` is settled.
+58,000 cells a partition and 38,000 in the top. The first synthesis (run 1) puts the partition
+lower and the top more than twice as high, mainly because of the 496-pair matrix and the wide
+queues. Its unit figures were synthesized one unit at a time and add up to a little more than the
+flat netlists in the total rows.
 
 .. list-table:: Partition, one copy
    :header-rows: 1
@@ -729,35 +769,31 @@ synthesis of both levels is compared with this table before ``LANES_PER_PASS`` i
      - Contents
      - Planned cells
      - First synthesis
-   * - pass register
-     - 1,834 flops and the 256-flop line delay
-     - 2,100
-     - to be measured
-   * - compare register
-     - 1,024 flops with lane-number write enables
-     - 2,600
-     - to be measured
-   * - banks (``bank_slice``, ``atomic_unit``), eight
-     - pending register, conflict loop, lane select, write merge, atomic unit, about 80 flops,
-       3,300 cells each
-     - 26,400
-     - to be measured
+   * - pin-edge, compare and result registers
+     - pass register of 1,834 flops and the 256-flop line delay, compare register of 1,024 flops
+       with lane-number write enables, 1,632 result and slice flops, control and clock gates
+     - 6,900
+     - 10,519
+   * - bank slices (``bank_slice``), eight
+     - pending register, conflict loop, lane select, write merge, about 80 flops each
+     - 21,600
+     - 19,355
+   * - atomic units (``atomic_unit``), eight
+     - 32-bit add, compare and logic
+     - 4,800
+     - 3,899
    * - return crossbar (``return_crossbar``)
      - 32 lanes × 32 bits, one of 8 words, line slice select
      - 6,800
-     - to be measured
-   * - result and slice registers
-     - 1,632 flops
-     - 1,700
-     - to be measured
-   * - control and clock gates
+     - 4,769
+   * - SRAM wrappers (``bank_sram``), sixteen
      -
-     - 500
-     - to be measured
+     -
+     - 598
    * - total
-     - about 5,400 flops
+     - 5,224 flops synthesized
      - 40,100
-     - to be measured
+     - 36,704
 
 .. list-table:: Top, without the partitions
    :header-rows: 1
@@ -770,47 +806,48 @@ synthesis of both levels is compared with this table before ``LANES_PER_PASS`` i
    * - input queue (``input_queue``)
      - 3 × 2,357 flops, read ports for compare and issue
      - 15,300
-     - to be measured
+     - 14,790
    * - address matrix (``address_matrix``)
      - 496 pairs of 38-bit equality, 1,616 flops
      - 31,800
-     - to be measured
-   * - issue stage (``issue_stage``)
-     - shadow loop, line grouping, store data shift, credits
-     - 7,600
-     - to be measured
-   * - broadcast register
-     - 2,817 flops
-     - 2,800
-     - to be measured
+     - 31,626
+   * - issue stage (``issue_stage``) and broadcast register
+     - shadow loop, line grouping, store data repeat, credits, 2,817 broadcast flops
+     - 10,400
+     - 10,339
    * - configuration registers (``config_registers``)
      - 133 flops and four counters
      - 700
-     - to be measured
+     - 678
    * - pending table (``pending_table``), without SRAMs
      - register array of 64 × 17 flops, free list
      - 2,200
-     - to be measured
+     - 4,817
    * - request queue (``request_queue``)
      - 6 descriptors and data slots, L1 output register, 8,373 flops
      - 13,900
-     - to be measured
+     - 14,904
    * - response buffer (``response_buffer``)
      - 2 × 1,030 flops
      - 3,600
-     - to be measured
+     - 3,134
    * - writeback merge (``writeback_merge``)
      - metadata delay, OR of four, sub-word extraction, 1,431 flops
      - 6,700
-     - to be measured
+     - 6,626
    * - reset stages and clock gates
      -
      - 100
-     - to be measured
+     - in the flat netlist only
    * - total
-     - about 24,800 flops
+     - 24,667 flops synthesized
      - 84,700
-     - to be measured
+     - 81,220
+
+The units are in cells as the synthesis reports them. Four partitions and the top come to
+4 × 36,704 + 81,220 = 228,036 cells against about 270,000 in the requirements.
+``LANES_PER_PASS`` stays at 32, because a setting of 16 only removes cells (about 40%) and takes the
+block further from that target (run 1).
 
 
 Lanes per pass
@@ -818,7 +855,7 @@ Lanes per pass
 
 ``LANES_PER_PASS`` sets how many lanes one pass carries, 32 as planned or 16. At 16 the 32 lanes
 form two lane groups (lanes 0 to 15, then 16 to 31), issued one after the other, and each group runs
-a separate conflict loop and line grouping. A conflict-free access then takes two passes, so the
+a separate conflict loop. A conflict-free access then takes two passes, so the
 block reaches one warp access every two cycles and misses the throughput target. The setting 16 is
 simulated but not signed off. The requirements expect it to save about 40% of the cells, mostly in
 the partitions' lane datapaths, the crossbar and the broadcast register.
@@ -826,16 +863,17 @@ the partitions' lane datapaths, the crossbar and the broadcast register.
 The compare register keeps 32 lanes at both settings and is written by lane number (group × 16 +
 slot). A compare-and-swap therefore finds each lane's compare value wherever its operand beat's
 passes fell. A shared instruction still returns one beat, accumulated over both groups. A global
-line touched by both halves is requested once for each half, so it costs two line requests, two
-pending entries, two credits and two beats.
+load groups its lines over all 32 lanes and sends one request a line. A global store groups each
+lane group on its own, so a line touched by both groups gives two store requests in lane order. A
+line return with lanes in both groups takes two back-to-back passes, and its beat is not split.
 
 
 Protocol models
 ===============
 
 The L1 line protocol and the issue stage that reads and later writes its state are model-checked in
-Murphi at the smallest size at which requests collide, and each counterexample becomes a bench
-case.
+Murphi at the smallest size at which requests collide. What each model holds and leaves out, and
+the rules it settles, are in *Appledore-LSU protocol models*.
 
 .. list-table::
    :header-rows: 1
@@ -845,15 +883,14 @@ case.
      - Scope
      - Result
    * - the L1 protocol model
-     - ids and pending-table ownership, out-of-order responses, unknown and repeated ids, credits,
-       reset
-     - to be measured
+     - ids and pending-table ownership, out-of-order responses, credits, reset. An unknown or
+       repeated id is treated as an L1 error, so the drop path is covered by the bench's
+       ``config`` run only.
+     - pass, 83,794 states
    * - the issue pipeline model
      - cycle by cycle with its tables, a global load with more lines than credits, an L1 that
        refuses requests until its responses are taken, line-return priority, reset in mid-traffic
-     - to be measured
-
-What each model leaves out, and how long it runs, is recorded here with its result.
+     - pass, 2,017,767 states in 105 s, for the earlier ``req_ready`` rule
 
 
 ECO readiness

@@ -1,6 +1,6 @@
-==========================================
+===============================================
 Run 1: first synthesis and the sizing parameter
-==========================================
+===============================================
 
 Both levels were synthesized at full size with ``LANES_PER_PASS`` at 32, at the SS corner with RVT
 and LVT cells, the partitions as black boxes in the top (commits a106ba2 and d871a4a, flow of

@@ -1,6 +1,6 @@
-===========================
+============================
 Run 2-3: partition placement
-===========================
+============================
 
 The partition was placed with scan flops swapped in and eight chains stitched.
 

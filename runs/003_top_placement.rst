@@ -1,6 +1,6 @@
-=====================
+====================
 Run 4: top placement
-=====================
+====================
 
 The top was floorplanned on the placed partition's abstract (an estimate: the partition is not yet
 routed) and placed with scan flops and stitched chains (commit 4ea4cbd).

@@ -70,3 +70,27 @@ standard-cell area. Each run that decided something has a record.
      - 117,934
      - 103,916
      - `Top placement <003_top_placement.rst>`_
+   * - 5
+     - bank_partition
+     - ee7a55d
+     - routed, GDS, views
+     - \+11.2
+     - 0
+     - \+3.9
+     - 0
+     - 0
+     - 56,557
+     - 12,959
+     - `Partition route <005_partition_route.rst>`_
+   * - 6
+     - appledore_lsu
+     - 3d26167
+     - routed, GDS
+     - -3.9
+     - -5.9
+     - \+4.7
+     - 0
+     - 0
+     - 149,245
+     -
+     - `Top route <006_top_route.rst>`_

@@ -33,3 +33,40 @@ define synthesize
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OUT=$(5) \
 	/usr/bin/time -f "Elapsed time: %e s, peak memory %M kB" $(SYNTHESIS) $(TOOLS_DIR)/synth.tcl > $(5)/synth.log 2>&1
 endef
+
+# Equivalence of each level's routed netlist to its RTL
+# Scan mode is held off and the scan outputs come off both sides. The hardened blocks' scan inputs
+# are tied low on both sides, because stitching puts our own chain in front of them. The budget is
+# in seconds.
+EQUIVALENCE_LEVELS := bank_partition appledore_lsu
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET ?= 1800
+
+# $(call equivalence,LEVEL,NETLIST,FOLDER): proves NETLIST equal to the RTL of LEVEL in FOLDER.
+define equivalence
+	mkdir -p $(3)
+	EQUIVALENCE_TOP=$(1) EQUIVALENCE_SOURCES="$($(1)_SOURCES)" \
+	EQUIVALENCE_LIBS="$(slow_LIBS) $($(1)_MACRO_LIBS)" EQUIVALENCE_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	EQUIVALENCE_SDC=$(PROJECT_DIR)/constraints/$(1).sdc EQUIVALENCE_NETLIST=$(2) \
+	EQUIVALENCE_STAGES=$(BUILD_DIR)/$(1)/synth/stages \
+	EQUIVALENCE_SCAN_OUTPUTS=scan_out EQUIVALENCE_BOX_SCAN_INPUTS=scan_in EQUIVALENCE_CONSTANTS=scan_en=0 \
+	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) EQUIVALENCE_DIR=$(3) \
+	  bash $(TOOLS_DIR)/equivalence.sh
+endef
+
+define equivalence_rules
+.PHONY: $(1)-equivalence
+$(1)-equivalence: $(BUILD_DIR)/$(1)/final/$(1).v
+	$$(call equivalence,$(1),$$<,$(BUILD_DIR)/$(1)/equivalence)
+endef
+
+$(foreach level,$(EQUIVALENCE_LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# The same check on the partition's netlist with one AND gate made an OR: passes only if the check
+# finds the difference (exit 1).
+.PHONY: equivalence-mutant
+equivalence-mutant: $(BUILD_DIR)/bank_partition/final/bank_partition.v
+	mkdir -p $(BUILD_DIR)/bank_partition/equivalence_mutant
+	python3 $(PROJECT_DIR)/tests/netlist_mutant.py $< $(BUILD_DIR)/bank_partition/equivalence_mutant/bank_partition.v
+	$(call equivalence,bank_partition,$(BUILD_DIR)/bank_partition/equivalence_mutant/bank_partition.v,$(BUILD_DIR)/bank_partition/equivalence_mutant) \
+	  ; test $$? -eq 1

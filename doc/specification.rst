@@ -325,10 +325,6 @@ All inputs go straight into registers and all outputs come from registers.
      - in
      - 1
      - lane group index (0 when L = 32)
-   * - ``pass_last``
-     - in
-     - 1
-     - last pass of the instruction, for the bank assertion
    * - ``pass_hit``
      - in
      - L

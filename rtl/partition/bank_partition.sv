@@ -22,7 +22,6 @@ module bank_partition
   input  logic [2:0]                            pass_kind,
   input  logic [3:0]                            pass_atomic,
   input  logic                                  pass_group,
-  input  logic                                  pass_last,
   input  logic [LANES_PER_PASS-1:0]             pass_hit,
   input  logic [BANK_BITS*LANES_PER_PASS-1:0]   pass_bank,
   input  logic [ROW_W*LANES_PER_PASS-1:0]       pass_row,
@@ -54,7 +53,6 @@ module bank_partition
   logic [2:0]                               kind_q;
   logic [3:0]                               atomic_q;
   logic                                     group_q;
-  logic                                     last_q;
   logic [LANES_PER_PASS-1:0]                hit_q;
   logic [LANES_PER_PASS-1:0][BANK_BITS-1:0] bank_q;
   logic [LANES_PER_PASS-1:0][ROW_W-1:0]     row_q;
@@ -81,7 +79,6 @@ module bank_partition
     kind_q <= pass_kind;
     atomic_q <= pass_atomic;
     group_q <= pass_group;
-    last_q <= pass_last;
     hit_q <= pass_hit;
     bank_q <= pass_bank;
     row_q <= pass_row;
@@ -98,7 +95,6 @@ module bank_partition
   logic step_cas_operand;
   logic step_align;
   logic step_line_return;
-  logic step_last;
 
   assign step_load = valid_q & (kind_q == lsu_pkg::PASS_LOAD);
   assign step_store = valid_q & (kind_q == lsu_pkg::PASS_STORE);
@@ -107,7 +103,6 @@ module bank_partition
   assign step_cas_operand = valid_q & (kind_q == lsu_pkg::PASS_CAS_OPERAND);
   assign step_align = valid_q & (kind_q == lsu_pkg::PASS_ALIGN);
   assign step_line_return = valid_q & (kind_q == lsu_pkg::PASS_LINE_RETURN);
-  assign step_last = valid_q & last_q;
 
   // Store data under byte enables
   logic [LANES_PER_PASS-1:0][DATA_W-1:0] lane_word;
@@ -186,7 +181,6 @@ module bank_partition
       .step_store_rmw   (step_store_rmw),
       .step_atomic      (step_atomic),
       .step_align       (step_align),
-      .step_last        (step_last),
       .lane_hit         (hit_q),
       .lane_bank        (bank_q),
       .lane_row         (row_q),

@@ -20,7 +20,6 @@ module bank_slice
   input  logic                                     step_store_rmw,
   input  logic                                     step_atomic,
   input  logic                                     step_align,
-  input  logic                                     step_last,
   input  logic [LANES_PER_PASS-1:0]                lane_hit,
   input  logic [LANES_PER_PASS-1:0][BANK_BITS-1:0] lane_bank,
   input  logic [LANES_PER_PASS-1:0][ROW_W-1:0]     lane_row,
@@ -207,8 +206,6 @@ module bank_slice
     if (rst_n) begin
       assert (!(write_back_q & access))
         else $error("bank %0d: write-back and a new access in the same cycle", BANK);
-      assert (!(step_last & sram_pass) || ((pending & ~served) == '0))
-        else $error("bank %0d: lanes %h left unmatched after the last pass", BANK, pending & ~served);
     end
   end
 

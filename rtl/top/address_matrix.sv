@@ -8,6 +8,7 @@ module address_matrix
   input  logic                    clk,
   input  logic                    scan_en,
   input  logic                    rst_n,
+  input  logic                    rst_pin_n,
 
   input  logic                    load,
   input  logic                    entry_present,
@@ -210,8 +211,10 @@ module address_matrix
   end
 
   // Checks
+  // Registers power up in any state and the reset stages need two edges to clear them, so the
+  // checks wait for the reset pin as well.
   always_ff @(posedge clk) begin
-    if (rst_n && load && entry_present) begin
+    if (rst_pin_n && rst_n && load && entry_present) begin
       assert ({global_class, atomic_class, cas_operand_class, lane_class}
               == {decoded.global_load | decoded.global_store, atomic, decoded.cas_operand,
                   ~(decoded.config_write | decoded.config_read | decoded.reserved)})

@@ -97,7 +97,6 @@ module appledore_lsu
   logic [2:0]              bc_kind;
   logic [3:0]              bc_atomic;
   logic [GROUP_W-1:0]      bc_group;
-  logic                    bc_last;
   logic [PARTITIONS*L-1:0] bc_hit;
   logic [3*L-1:0]          bc_bank;
   logic [ROW_W*L-1:0]      bc_row;
@@ -165,7 +164,6 @@ module appledore_lsu
     .bc_kind              (bc_kind),
     .bc_atomic            (bc_atomic),
     .bc_group             (bc_group),
-    .bc_last              (bc_last),
     .bc_hit               (bc_hit),
     .bc_bank              (bc_bank),
     .bc_row               (bc_row),
@@ -194,6 +192,7 @@ module appledore_lsu
   pending_table u_pending_table (
     .clk                (clk),
     .rst_q2_n           (rst_q2_n),
+    .rst_pin_n          (rst_n),
     .pt_free_valid      (pt_free_valid),
     .pt_free_id         (pt_free_id),
     .pt_alloc           (pt_alloc),
@@ -313,7 +312,6 @@ module appledore_lsu
     .pass_kind         (bc_kind),
     .pass_atomic       (bc_atomic),
     .pass_group        (bc_group),
-    .pass_last         (bc_last),
     .pass_hit          (bc_hit[0*L +: L]),
     .pass_bank         (bc_bank),
     .pass_row          (bc_row),
@@ -336,7 +334,6 @@ module appledore_lsu
     .pass_kind         (bc_kind),
     .pass_atomic       (bc_atomic),
     .pass_group        (bc_group),
-    .pass_last         (bc_last),
     .pass_hit          (bc_hit[1*L +: L]),
     .pass_bank         (bc_bank),
     .pass_row          (bc_row),
@@ -359,7 +356,6 @@ module appledore_lsu
     .pass_kind         (bc_kind),
     .pass_atomic       (bc_atomic),
     .pass_group        (bc_group),
-    .pass_last         (bc_last),
     .pass_hit          (bc_hit[2*L +: L]),
     .pass_bank         (bc_bank),
     .pass_row          (bc_row),
@@ -382,7 +378,6 @@ module appledore_lsu
     .pass_kind         (bc_kind),
     .pass_atomic       (bc_atomic),
     .pass_group        (bc_group),
-    .pass_last         (bc_last),
     .pass_hit          (bc_hit[3*L +: L]),
     .pass_bank         (bc_bank),
     .pass_row          (bc_row),

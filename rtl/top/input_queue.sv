@@ -208,8 +208,10 @@ module input_queue
   end
 
   // Checks
+  // Registers power up in any state and the reset stages need two edges to clear them, so the
+  // checks wait for the reset pin as well.
   always_ff @(posedge clk) begin
-    if (rst_q1_n && rst_q2_n) begin
+    if (rst_pin_n && rst_q1_n && rst_q2_n) begin
       assert (!(pop && count_q == '0))
         else $error("input queue popped while empty");
       assert (!(accept && count_q == COUNT_W'(DEPTH)))

@@ -58,7 +58,6 @@ module issue_stage
   output logic [2:0]                         bc_kind,
   output logic [3:0]                         bc_atomic,
   output logic                               bc_group,
-  output logic                               bc_last,
   output logic [PARTITIONS*LANES_PER_PASS-1:0] bc_hit,
   output logic [3*LANES_PER_PASS-1:0]        bc_bank,
   output logic [ROW_W*LANES_PER_PASS-1:0]    bc_row,
@@ -149,6 +148,7 @@ module issue_stage
     .clk           (clk),
     .scan_en       (scan_en),
     .rst_n         (rst_q2_n),
+    .rst_pin_n     (rst_pin_n),
     .load          (load_compare),
     .entry_present (compare_present),
     .global_class  (compare_global),
@@ -601,7 +601,6 @@ module issue_stage
       bc_meta_valid <= 1'b0;
       bc_kind       <= PASS_LOAD;
       bc_atomic     <= '0;
-      bc_last       <= 1'b0;
       bc_beat       <= 1'b0;
       bc_first      <= 1'b0;
       bc_beat_last  <= 1'b0;
@@ -614,7 +613,6 @@ module issue_stage
         bc_kind   <= take_return ? PASS_LINE_RETURN : instruction.kind;
         bc_atomic <= instruction.atomic_function;
       end
-      bc_last       <= take_return | global_op | group_done;
       bc_beat       <= take_return | (head_go & instruction.beat);
       bc_first      <= take_return ? ~return_open_q : (instruction.beat & ~started_q);
       bc_beat_last  <= take_return ? ~return_more : (instruction.beat & instruction_done);
@@ -702,6 +700,8 @@ module issue_stage
   end
 
   // Checks
+  // Registers power up in any state and the reset stages need two edges to clear them, so the
+  // checks wait for the reset pin as well.
   // The cycle after an atomic or sub-word store pass leaves the SRAMs to the write-back.
   logic bubble_q;
 
@@ -714,7 +714,7 @@ module issue_stage
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q2_n) begin
+    if (rst_pin_n && rst_q2_n) begin
       assert (!(take_return && (head_pass || head_metadata)))
         else $error("line return and head pass in one cycle");
       assert (!(bubble_q && bc_valid && bc_kind inside {PASS_LOAD, PASS_STORE, PASS_STORE_RMW,

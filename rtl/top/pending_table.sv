@@ -9,6 +9,7 @@ module pending_table
 (
   input  logic                       clk,
   input  logic                       rst_q2_n,
+  input  logic                       rst_pin_n,
 
   // Allocation by the issue stage
   output logic                       pt_free_valid,
@@ -175,8 +176,10 @@ module pending_table
   assign return_outstanding = outstanding[return_id];
 
   // Checks
+  // Registers power up in any state and the reset stages need two edges to clear them, so the
+  // checks wait for the reset pin as well.
   always_ff @(posedge clk) begin
-    if (rst_q2_n) begin
+    if (rst_pin_n && rst_q2_n) begin
       assert (!pt_alloc || pt_free_valid)
         else $error("pending entry allocated while none is free");
       assert (!ret_take || outstanding[return_id])

@@ -245,8 +245,10 @@ module request_queue
   end
 
   // Checks
+  // Registers power up in any state and the reset stages need two edges to clear them, so the
+  // checks wait for the reset pin as well.
   always_ff @(posedge clk) begin
-    if (rst_q2_n) begin
+    if (rst_pin_n && rst_q2_n) begin
       assert (!rq_alloc || count != COUNT_W'(DEPTH))
         else $error("request queue overflow");
       assert (!align_delay_3 || (entry_store[fill_entry] && !entry_filled[fill_entry]))

@@ -127,8 +127,10 @@ module response_buffer
   assign status_unexpected_id = drop;
 
   // Checks
+  // Registers power up in any state and the reset stages need two edges to clear them, so the
+  // checks wait for the reset pin as well.
   always_ff @(posedge clk) begin
-    if (rst_q2_n) begin
+    if (rst_pin_n && rst_q2_n) begin
       assert (!ret_take || ret_valid)
         else $error("line return taken while none is offered");
       assert (!take || !entry_valid[tail])

@@ -285,6 +285,7 @@ package lsu_model_pkg;
     logic [4:0] slot [LANES];
     logic [1:0] offset [LANES];
     string origin;
+    longint response_edge;
 
     function new();
       store = 0;
@@ -303,6 +304,7 @@ package lsu_model_pkg;
         offset[lane] = '0;
       end
       origin = "";
+      response_edge = -1;
     endfunction
 
     function string describe();
@@ -982,6 +984,7 @@ package lsu_model_pkg;
         return 0;
       end
       expected = outstanding[int'(id)];
+      expected.response_edge = edge_number;
       outstanding.delete(int'(id));
       line_beats.push_back(expected.return_beat(data));
       line_beat_origin.push_back(expected);
@@ -989,13 +992,15 @@ package lsu_model_pkg;
     endfunction
 
     // Match a beat to an outstanding line return by warp, register and lanes
-    function bit match_line_beat(lsu_beat beat, output string problem);
+    function bit match_line_beat(lsu_beat beat, output string problem, output longint response_edge);
       problem = "";
+      response_edge = -1;
       foreach (line_beats[index]) begin
         lsu_beat expected = line_beats[index];
         if (expected.warp === beat.warp && expected.register_index === beat.register_index
             && expected.mask === beat.mask) begin
           line_request origin = line_beat_origin[index];
+          response_edge = origin.response_edge;
           for (int lane = 0; lane < LANES; lane++) begin
             if (beat.data[lane] !== expected.data[lane]) begin
               problem = $sformatf("line return %s lane %0d: %08h, expected %08h", origin.describe(), lane,

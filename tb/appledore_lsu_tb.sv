@@ -292,6 +292,29 @@ module appledore_lsu_tb;
       end
     endfunction
 
+    // Lanes lower and upper in one bank, on two rows (or one word for an atomic), the others in banks
+    // of their own
+    function lsu_request pair_request(logic [4:0] op, int lower, int upper, int rows [$]);
+      lsu_request request = new_request(op, SIZE_WORD, '1);
+      int bank = pick(0, 31);
+      int first = pick(0, rows.size() - 1);
+      int second = (first + pick(1, rows.size() - 1)) % rows.size();
+      int next_bank = bank;
+      if (op != OP_LOAD_SHARED) second = first;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == lower) begin
+          request.address[lane] = shared_address(bank, rows[first], 0);
+        end else if (lane == upper) begin
+          request.address[lane] = shared_address(bank, rows[second], 0);
+        end else begin
+          next_bank = (next_bank + 1) % 32;
+          request.address[lane] = shared_address(next_bank, random_row(rows), 0);
+        end
+      end
+      request.label = $sformatf("lanes %0d and %0d in bank %0d", lower, upper, bank);
+      return request;
+    endfunction
+
     // The latency limit holds only where nothing ahead of the load can hold it back
     function lsu_request conflict_free_load(int rows [$], bit timed = 1);
       lsu_request request = new_request(OP_LOAD_SHARED, SIZE_WORD, '1);
@@ -458,6 +481,8 @@ module appledore_lsu_tb;
   bit     watch_ready = 0;
   int     worst_latency = 0;
   int     latency_samples = 0;
+  int     worst_return_wait = 0;
+  int     return_wait_limit = 0;
   bit     pairing_valid = 0;
   logic [4:0] pairing_op = '0;
   logic [5:0] pairing_warp = '0;
@@ -576,6 +601,7 @@ module appledore_lsu_tb;
     lsu_beat beat = new();
     lsu_request request;
     string problem;
+    longint response_edge;
     beat.unpack(wb_warp, wb_reg, wb_mask, wb_data);
     beat.edge_number = beat_edge;
     beats_total++;
@@ -585,8 +611,14 @@ module appledore_lsu_tb;
       report($sformatf("%s is beat %0d since reset but only %0d credits were given", beat.describe(),
                        beats_since_reset, counted_credits));
     end
-    if (model.match_line_beat(beat, problem)) begin
+    if (model.match_line_beat(beat, problem, response_edge)) begin
+      int return_wait = int'(beat_edge - response_edge);
       if (problem != "") report(problem);
+      if (return_wait > worst_return_wait) worst_return_wait = return_wait;
+      if (return_wait_limit > 0 && return_wait > return_wait_limit) begin
+        report($sformatf("%s came %0d cycles after its L1 response was taken, limit %0d", beat.describe(),
+                         return_wait, return_wait_limit));
+      end
       return;
     end
     model.credits_low = edge_number >= 8 ? credit_history[(edge_number - 8) % 64] : 0;
@@ -910,6 +942,14 @@ module appledore_lsu_tb;
       drain();
     end
 
+    // Every pair of lanes as the only conflict, back to back
+    for (int lower = 0; lower < LANES; lower++) begin
+      for (int upper = lower + 1; upper < LANES; upper++) begin
+        send(stimulus.pair_request(OP_LOAD_SHARED, lower, upper, rows));
+      end
+    end
+    drain();
+
     // Conflicts with partial masks and sub-word sizes, back to back
     for (int index = 0; index < 40; index++) begin
       lsu_request request = stimulus.any_request(stimulus.either(OP_LOAD_SHARED_SIGNED, OP_LOAD_SHARED));
@@ -1089,6 +1129,14 @@ module appledore_lsu_tb;
       send_cas_pair(swap, compare);
       drain();
     end
+
+    // Every pair of lanes on one word, with the other lanes in banks of their own
+    for (int lower = 0; lower < LANES; lower++) begin
+      for (int upper = lower + 1; upper < LANES; upper++) begin
+        send(stimulus.pair_request(stimulus.random_atomic(), lower, upper, rows));
+      end
+    end
+    drain();
 
     // An empty mask still returns one beat
     begin
@@ -1700,6 +1748,11 @@ module appledore_lsu_tb;
     l1_latency_max = 0;
     l1_reorder = 0;
 
+    // A refused return holds req_ready low, so it waits behind at most one earlier return and three
+    // single-pass loads, and its beat follows five cycles after its pass. Without that hold a stream
+    // of loads keeps a return waiting for as long as the stream lasts.
+    return_wait_limit = 16;
+
     repeat (3) begin
       int base;
       l1_hold = 1;
@@ -1732,6 +1785,7 @@ module appledore_lsu_tb;
     l1_hold = 0;
     for (int index = 0; index < 100; index++) send(stimulus.conflict_free_load(rows));
     drain();
+    return_wait_limit = 0;
     sync();
   endtask
 
@@ -1764,6 +1818,7 @@ module appledore_lsu_tb;
   function automatic void finish_run();
     $display("FIGURE cycles %0d", edge_number);
     if (latency_samples > 0) $display("FIGURE conflict_free_load_latency %0d", worst_latency);
+    if (responses_total > 0) $display("longest wait from an L1 response to its beat %0d", worst_return_wait);
     $display("%0d requests, %0d beats, %0d L1 requests, %0d L1 responses, %0d resets", accepted_total,
              beats_total, line_requests_total, responses_total, resets_checked);
     $display("shared lanes checked against known memory %0d, against open memory %0d", model.lanes_exact,

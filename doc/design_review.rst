@@ -42,8 +42,8 @@ number in the run table. Where nothing covers a row yet, it says so.
      - A line return takes any cycle in which the head instruction sends nothing to the partitions,
        including the cycle of a global load group. The second review bounded the wait, see S4.
      - ``test=credits`` with 2 credits and a 32-line load, ``test=line_priority``, and the
-       global-load throughput of ``test=workload``. The issue pipeline model covers the earlier
-       rule only.
+       global-load throughput of ``test=workload``, and the issue pipeline model, which bounds the
+       wait of a line return at 8 cycles.
    * - R4
      - With ``l1req_ready`` registered at the pin the block learned of acceptance a cycle late, so
        id 5 was sent twice when ready stayed high for two cycles, or lost when it fell.
@@ -137,8 +137,8 @@ which found five more cases.
      - The head instruction keeps priority over line returns, and ``req_ready`` is held low in the
        cycle after a return was refused the issue slot, so the wait is bounded by the passes of at
        most three accepted instructions.
-     - ``test=line_priority`` and ``test=random``. The issue pipeline model checks the earlier rule,
-       which held ``req_ready`` low while any response was buffered.
+     - ``test=line_priority``, which fails a line beat more than 16 cycles after its response was
+       taken, ``test=random``, and the issue pipeline model with this rule.
    * - S5
      - An empty lane mask returned a beat for a shared load but none for a global load.
      - Every load and atomic with an empty mask returns one beat with ``wb_mask`` zero and reserves

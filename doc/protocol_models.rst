@@ -83,13 +83,6 @@ pipeline model.
 Issue pipeline model
 ====================
 
-This model has not been brought up to date with the design's line-return rule. It checks the
-earlier rule, in which a line return took only a cycle in which no instruction could issue a pass
-and ``req_ready`` was held low while any response was buffered. The design now lets a return share
-the cycle of a global load group and holds ``req_ready`` low only in the cycle after a return was
-refused the issue slot (*Appledore-LSU specification*, section Line returns). That rule and its
-bound on the wait are checked by the testbench alone.
-
 Each rule firing is one clock cycle. Its inputs are the request handshake, the L1's ready and the
 id it answers, the register file's credit pulse and the reset pin. The model holds these parts of
 the design.
@@ -101,20 +94,23 @@ the design.
    * - Part
      - As modelled
    * - input queue
-     - 3 entries, registered ``req_ready`` from the next-cycle occupancy and the response buffer
+     - 3 entries, registered ``req_ready`` from the next-cycle occupancy and from a line return
+       that was offered and refused the slot
    * - compare register
      - loaded for the next entry in the cycle in which the head issues its last pass, or when the
        issue stage is empty
    * - issue stage
      - pass progress, the read-modify-write busy flag, credit, pending-entry and request-queue
-       stalls, and the line-return slot rule
+       stalls, and the line-return slot rule, in which a return shares the cycle of a global load
+       group
    * - pending table
      - 3 entries with busy and outstanding bits, line and expected value
    * - request queue
      - 2 entries in order, store data slots filled 4 cycles after the alignment pass, and the L1
        output register loaded through ``l1req_ready`` in the same cycle
    * - response buffer
-     - 2 entries, registered ``l1rsp_ready``
+     - 2 entries, registered ``l1rsp_ready``, and the pending-table read of the next head, which
+       takes a cycle before its return is offered
    * - credit counter
      - stage 1, counts pulses from edge *B*\ +1
    * - reset
@@ -137,8 +133,9 @@ fills before the credits run out.
    * - Property
      - Check
    * - ownership
-     - as in the L1 protocol model, plus: the L1 only sees requests for owned entries, and a line
-       return always finds its entry busy and answered
+     - as in the L1 protocol model, plus: the L1 only sees requests for owned entries, a line
+       return is offered only while a response is buffered, and it always finds its entry busy and
+       answered
    * - credits
      - as in the L1 protocol model, counting a beat that is still accumulating
    * - data
@@ -148,14 +145,15 @@ fills before the credits run out.
      - When the L1 takes a load, its line holds the value that the load expected in program order,
        and with no store queued the L1's lines equal the program-order values.
    * - writeback
-     - No beat or pass enters a beat that is still accumulating the passes of an atomic.
+     - No beat or pass enters a beat that is still accumulating the passes of an atomic, and a line
+       return shares its cycle with no pass other than a global load group's.
    * - latency
      - An entry is compared in the cycle after it is written when the issue stage is empty, and a
        compared shared load issues in that cycle unless the counter is 0 or the previous cycle
        carried a read-modify-write pass.
    * - deadlock
      - No state stutters, and the response buffer never goes 9 cycles without a line return while
-       it holds a response.
+       it holds a response. The cycle in which stage 1 is already in reset is not counted.
 
 Three reductions keep the run short without changing what is checked. An input-queue entry's
 instruction is chosen when it is compared, because nothing reads it earlier. Free pending entries
@@ -190,19 +188,22 @@ What the models leave out
 Decisions
 =========
 
-The specification left some points open, and the models settle them as follows. Decisions 2 and 3
-are the earlier line-return rule that the issue pipeline model still checks.
+The specification left some points open, and the models settle them as follows.
 
 1. An id stops being outstanding when its response is taken into the buffer. Its pending entry is
    freed, and may be given to a new load, only when the line return issues. A second response for
    the id is therefore seen as not outstanding while the first is still buffered.
-2. A line return takes any cycle in which no instruction can issue a pass. That includes the cycle
-   after a read-modify-write pass when the compared instruction needs an SRAM. It never takes a
-   cycle inside a partly issued shared instruction, because the writeback register is still
-   accumulating that instruction's lanes.
-3. ``req_ready`` is low in the cycle after any edge that leaves a response in the buffer.
-4. The compare register loads no new instruction while stage 1 is in reset. Stage 2 follows it into
-   reset one cycle later, so nothing else changes.
+2. A line return takes any cycle in which the head instruction sends nothing to the partitions.
+   That is a cycle in which the head cannot issue, including the cycle after a read-modify-write
+   pass when the compared instruction needs an SRAM, or one in which it issues a global load
+   group. It never takes a cycle inside a partly issued shared instruction, because the writeback
+   register is still accumulating that instruction's lanes.
+3. ``req_ready`` is low in the cycle after a line return was offered and refused the slot. A
+   response taken into an empty buffer is offered from the second cycle after it is taken, once
+   the pending table has read its entry, and a second buffered response is offered in the cycle
+   after the return ahead of it.
+4. The compare register loads no new instruction, and no pass or line return issues, while stage 1
+   is in reset. Stage 2 follows it into reset one cycle later, so nothing else changes.
 5. The pending table may hand out free entries in any order.
 6. A load issued before a store to its line must not see the store, so the L1 reads the line when it
    takes the load. This follows from serving one line's requests in the order taken.
@@ -210,16 +211,26 @@ are the earlier line-return rule that the issue pipeline model still checks.
    edge *B*\ +1).
 
 A buffered response waits at most for the remaining passes of the instructions already accepted,
-which are at most three. In the model that is 8 cycles (a limit of 7 fails and 8 passes), after the
-rest of an atomic, a two-line global load and a second atomic. In the design the bound is also
-counted in passes of at most three instructions, and it grows with their pass counts.
+which are at most three, because the first refusal stops new requests. In the model that is 8
+cycles (a limit of 7 fails and 8 passes). The longest wait found is the cycle of the pending-table
+read, then an atomic (two passes and the bubble between them), a global store and a second atomic.
+The store takes the bubble after the first atomic, which would otherwise have been a free slot for
+the return. A global load never makes a return wait, since the two share the cycle. In the design
+the bound is also counted in passes of at most three instructions, and it grows with their pass
+counts.
 
 
 Results
 =======
 
-All runs were made with ``model/protocol/run.sh`` on this project's build machine (15 cores),
-using Rumur 2025.02.02 and GCC 12.4.
+All runs were made on this project's build machine (15 cores), using Rumur 2025.02.02 and GCC
+12.4. The L1 protocol model was run with ``model/protocol/run.sh``. The issue pipeline model was run
+with the script's commands at 2 threads, with other jobs loading the machine::
+
+   rumur --quiet --colour off --threads 2 --deadlock-detection stuttering \
+     --output issue_pipeline.c model/protocol/issue_pipeline.m
+   cc -std=c11 -O2 -mcx16 -o issue_pipeline issue_pipeline.c -lpthread
+   timeout 300 ./issue_pipeline
 
 .. list-table::
    :header-rows: 1
@@ -234,9 +245,9 @@ using Rumur 2025.02.02 and GCC 12.4.
      - 1 s
      - no error, drain property proved
    * - issue pipeline
-     - 2,017,767
-     - 105 s
-     - no error, for the earlier line-return rule
+     - 3,293,685
+     - 258 s
+     - no error
 
 Neither model found a counterexample to the rules of the specification. To check that the
 properties catch the faults they are meant for, we changed one rule at a time in a copy of each
@@ -249,14 +260,16 @@ model. Each change below was caught.
    * - Change
      - Failing check
    * - line returns only between instructions (the rule before the design review)
-     - issue model, line-return wait. With one credit, a two-line global load issues its first line
-       and waits for a credit that only that line's return can free.
+     - issue model, line-return wait. With one credit, a shared load compared behind a global load
+       waits for the credit that only the global load's line return can free.
    * - line return inside a partly issued atomic
      - issue model, writeback
    * - line return ahead of an instruction that can issue
      - issue model, latency
-   * - ``req_ready`` not held low while a response is buffered
-     - issue model, line-return wait, through a stream of shared stores
+   * - ``req_ready`` not held low after a refused line return
+     - issue model, line-return wait, through a stream of shared loads
+   * - line return in the cycle of a global store's alignment pass
+     - issue model, writeback
    * - credit pulse counted at edge *B*
      - issue model, credits
    * - store entry leaves before its data slot is filled
@@ -275,6 +288,10 @@ model. Each change below was caught.
      - L1 protocol model, credits
    * - line return waits for an empty request queue
      - L1 protocol model, drain property
+
+One change passes, as expected. Offering a line return in the cycle in which its response is taken,
+before the pending table has read the entry, only shortens the wait, and no property of the model
+depends on that cycle.
 
 The first change is the deadlock of the design review's finding on line returns. The testbench
 already covers it with 2 credits and a 32-line load. A shorter directed case runs with one credit

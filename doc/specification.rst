@@ -886,7 +886,7 @@ the rules it settles, are in *Appledore-LSU protocol models*.
    * - the issue pipeline model
      - cycle by cycle with its tables, a global load with more lines than credits, an L1 that
        refuses requests until its responses are taken, line-return priority, reset in mid-traffic
-     - pass, 2,017,767 states in 105 s, for the earlier ``req_ready`` rule
+     - pass, 3,293,685 states in 258 s at 2 threads
 
 
 ECO readiness

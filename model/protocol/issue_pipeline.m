@@ -9,17 +9,18 @@ const
   ALIGN_DELAY: 4;
   RESET_CYCLES: 3;
 
-  -- At most three instructions are queued when a response arrives, and
-  -- each of the model's instructions holds the slot for at most three
-  -- cycles (an atomic's two passes and the bubble between them).
-  RETURN_LIMIT: 9;
+  -- A refused return stops new requests, so it waits for the passes of at
+  -- most three instructions, after the cycle of the buffer's head lookup.
+  -- The longest wait is an atomic, a global store and a second atomic (the
+  -- store fills the bubble that would otherwise free the slot).
+  RETURN_LIMIT: 8;
 
 type
   line_t: scalarset(2);
   id_t: scalarset(MAX_ENTRIES);
   op_t: enum { LoadShared, StoreShared, Atomic, LoadGlobal, StoreGlobal };
-  choice_t: enum { SharedLoad, SharedStore, SharedAtomic,
-                   GlobalLoadOne, GlobalLoadTwo, GlobalStore };
+  shared_choice_t: enum { SharedLoad, SharedStore, SharedAtomic };
+  global_choice_t: enum { GlobalLoadOne, GlobalLoadTwo, GlobalStore };
 
   instruction_t: record
     op: op_t;
@@ -85,6 +86,7 @@ var
   l1req: request_t;
   buffer: array [0 .. BUFFER_DEPTH - 1] of response_t;
   buffer_count: 0 .. BUFFER_DEPTH;
+  return_offered: boolean;
 
   -- checker state, and this state's compare decision kept for the guards
   beat_open: boolean;
@@ -129,6 +131,7 @@ begin
   undefine l1req;
   undefine buffer;
   buffer_count := 0;
+  return_offered := false;
   beat_open := false;
   undefine return_wait;
 
@@ -197,7 +200,7 @@ end;
 
 function instruction_can_issue(): boolean;
 begin
-  if !rst_q2 | !compared then
+  if !rst_q1 | !rst_q2 | !compared then
     return false;
   end;
   switch head.op
@@ -275,13 +278,15 @@ end;
 
 -- One clock cycle
 
-procedure clock(choice: choice_t; first_line: line_t; accept: boolean;
+procedure clock(found: op_t; lines: 1 .. 2; first_line: line_t; accept: boolean;
                 l1req_ready: boolean; present: boolean; answer: id_t;
                 wb_credit: boolean; rst_n: boolean);
 var
   issue: boolean;
   partial: boolean;
   line_return: boolean;
+  return_refused: boolean;
+  partition_pass: boolean;
   retire: boolean;
   new_compare: boolean;
   op: op_t;
@@ -311,13 +316,21 @@ begin
     partial := op = Atomic & progress > 0;
   end;
 
-  -- A line return takes only a slot that no instruction can use, and never
-  -- one inside a partly issued shared instruction, because the writeback
-  -- register still accumulates that instruction's lanes.
-  line_return := rst_q2 & buffer_count > 0 & !issue & !partial;
+  -- A line return takes a slot in which the head issues nothing or only a
+  -- global load group, which sends no pass to the partitions. It never
+  -- takes one inside a partly issued shared instruction, because the
+  -- writeback register still accumulates that instruction's lanes.
+  line_return := false;
+  if rst_q1 & rst_q2 & return_offered & !partial then
+    line_return := true;
+    if issue then
+      line_return := op = LoadGlobal;
+    end;
+  end;
+  return_refused := return_offered & !line_return;
 
   -- Shared load latency
-  if rst_q2 & compared then
+  if rst_q1 & rst_q2 & compared then
     if op = LoadShared then
       assert issue | credits = 0 | sram_busy "conflict-free shared load delayed";
     end;
@@ -329,6 +342,7 @@ begin
   beat := false;
   allocate := false;
   align_issue := false;
+  partition_pass := issue;
   if issue then
     switch op
       case LoadShared:
@@ -353,6 +367,7 @@ begin
         id := free_entry();
         reserve := true;
         allocate := true;
+        partition_pass := false;
       case StoreGlobal:
         line := head.line[progress];
         program_memory[line] := !program_memory[line];
@@ -367,6 +382,7 @@ begin
       "line return for an entry that is not waiting for it";
     assert pending[returned.id].line = returned.line "beat carries another line";
     assert !beat_open "line return inside an instruction's beat";
+    assert !partition_pass "line return and a partition pass in one cycle";
     beat := true;
   end;
 
@@ -424,28 +440,15 @@ begin
       compared := true;
       progress := 0;
       undefine head;
-      switch choice
-        case SharedLoad:
-          head.op := LoadShared;
-        case SharedStore:
-          head.op := StoreShared;
-        case SharedAtomic:
-          head.op := Atomic;
-        case GlobalLoadOne, GlobalLoadTwo:
-          head.op := LoadGlobal;
-        case GlobalStore:
-          head.op := StoreGlobal;
-      end;
-      if choice = GlobalLoadOne | choice = GlobalStore then
-        head.lines := 1;
+      head.op := found;
+      if found = LoadGlobal | found = StoreGlobal then
+        head.lines := lines;
         head.line[0] := first_line;
-      end;
-      if choice = GlobalLoadTwo then
-        head.lines := 2;
-        head.line[0] := first_line;
-        for other: line_t do
-          if other != first_line then
-            head.line[1] := other;
+        if lines = 2 then
+          for other: line_t do
+            if other != first_line then
+              head.line[1] := other;
+            end;
           end;
         end;
       end;
@@ -465,11 +468,16 @@ begin
       pending[id].line := line;
       pending[id].expected := program_memory[line];
     end;
+    -- The pending table reads the entry that heads the buffer in the next
+    -- cycle, and the return is offered once that read is done.
     if line_return then
+      return_offered := buffer_count > 1;
       pending[returned.id].busy := false;
       undefine pending[returned.id].line;
       undefine pending[returned.id].expected;
       pop_buffer();
+    else
+      return_offered := buffer_count > 0;
     end;
 
     -- response buffer: the id is checked, and stops being outstanding,
@@ -482,12 +490,14 @@ begin
       buffer_count := buffer_count + 1;
     end;
 
-    -- cycles since the last line return while a response is buffered
+    -- Cycles since the last line return while a response is buffered. The
+    -- cycle in which stage 1 is in reset and holds the issue stage is not
+    -- counted, because stage 2 clears the buffer in the next one.
     if buffer_count = 0 then
       undefine return_wait;
     elsif line_return | isundefined(return_wait) then
       return_wait := 0;
-    else
+    elsif rst_q1 then
       assert return_wait < RETURN_LIMIT "buffered response starved of the issue slot";
       return_wait := return_wait + 1;
     end;
@@ -561,13 +571,14 @@ begin
   end;
 
   -- Handshake registers take the pin directly, and the ready outputs rise
-  -- only once every stage is out of reset.
+  -- only once every stage is out of reset. A refused line return holds
+  -- req_ready low in the next cycle, so the queue drains and frees the slot.
   if !rst_n then
     req_ready := false;
     l1req_valid := false;
     l1rsp_ready := false;
   else
-    req_ready := rst_q1 & rst_q2 & next_input_count < INPUT_DEPTH & buffer_count = 0;
+    req_ready := rst_q1 & rst_q2 & next_input_count < INPUT_DEPTH & !return_refused;
     l1rsp_ready := rst_q1 & rst_q2 & buffer_count < BUFFER_DEPTH;
   end;
 
@@ -642,14 +653,31 @@ begin
   return l1_loads[answer].valid & (!l1rsp_valid | l1rsp_ready);
 end;
 
-function shared_choice(choice: choice_t): boolean;
+function shared_choice(choice: shared_choice_t): boolean;
 begin
-  return choice = SharedLoad | ((choice = SharedStore | choice = SharedAtomic) & compare_due);
+  return choice = SharedLoad | compare_due;
 end;
 
-function global_choice(choice: choice_t): boolean;
+function shared_op(choice: shared_choice_t): op_t;
 begin
-  return (choice = GlobalLoadOne | choice = GlobalLoadTwo | choice = GlobalStore) & compare_due;
+  switch choice
+    case SharedLoad:
+      return LoadShared;
+    case SharedStore:
+      return StoreShared;
+  else
+    return Atomic;
+  end;
+end;
+
+function global_op(choice: global_choice_t): op_t;
+begin
+  return choice = GlobalStore ? StoreGlobal : LoadGlobal;
+end;
+
+function global_lines(choice: global_choice_t): 1 .. 2;
+begin
+  return choice = GlobalLoadTwo ? 2 : 1;
 end;
 
 function pin_high_allowed(): boolean;
@@ -662,7 +690,7 @@ begin
   return (reset_low = 0 & !reset_used) | (reset_low > 0 & reset_low < RESET_CYCLES);
 end;
 
-ruleset choice: choice_t; accept: boolean; l1req_ready: boolean; wb_credit: boolean do
+ruleset choice: shared_choice_t; accept: boolean; l1req_ready: boolean; wb_credit: boolean do
   rule "cycle"
     shared_choice(choice) & pin_high_allowed()
     & inputs_allowed(accept, l1req_ready, wb_credit)
@@ -672,7 +700,7 @@ ruleset choice: choice_t; accept: boolean; l1req_ready: boolean; wb_credit: bool
   begin
     undefine no_line;
     undefine no_answer;
-    clock(choice, no_line, accept, l1req_ready, false, no_answer, wb_credit, true);
+    clock(shared_op(choice), 1, no_line, accept, l1req_ready, false, no_answer, wb_credit, true);
   end;
 
   ruleset answer: id_t do
@@ -683,29 +711,32 @@ ruleset choice: choice_t; accept: boolean; l1req_ready: boolean; wb_credit: bool
     var no_line: line_t;
     begin
       undefine no_line;
-      clock(choice, no_line, accept, l1req_ready, true, answer, wb_credit, true);
+      clock(shared_op(choice), 1, no_line, accept, l1req_ready, true, answer, wb_credit, true);
     end;
   end;
+end;
 
-  ruleset first_line: line_t do
-    rule "cycle comparing a global instruction"
-      global_choice(choice) & pin_high_allowed()
+ruleset choice: global_choice_t; first_line: line_t;
+        accept: boolean; l1req_ready: boolean; wb_credit: boolean do
+  rule "cycle comparing a global instruction"
+    compare_due & pin_high_allowed()
+    & inputs_allowed(accept, l1req_ready, wb_credit)
+  ==>
+  var no_answer: id_t;
+  begin
+    undefine no_answer;
+    clock(global_op(choice), global_lines(choice), first_line, accept, l1req_ready,
+          false, no_answer, wb_credit, true);
+  end;
+
+  ruleset answer: id_t do
+    rule "cycle comparing a global instruction with an L1 response"
+      compare_due & pin_high_allowed() & answer_allowed(answer)
       & inputs_allowed(accept, l1req_ready, wb_credit)
     ==>
-    var no_answer: id_t;
     begin
-      undefine no_answer;
-      clock(choice, first_line, accept, l1req_ready, false, no_answer, wb_credit, true);
-    end;
-
-    ruleset answer: id_t do
-      rule "cycle comparing a global instruction with an L1 response"
-        global_choice(choice) & pin_high_allowed() & answer_allowed(answer)
-        & inputs_allowed(accept, l1req_ready, wb_credit)
-      ==>
-      begin
-        clock(choice, first_line, accept, l1req_ready, true, answer, wb_credit, true);
-      end;
+      clock(global_op(choice), global_lines(choice), first_line, accept, l1req_ready,
+            true, answer, wb_credit, true);
     end;
   end;
 end;
@@ -716,7 +747,7 @@ end;
 -- the cycle after it. The L1 and the register file are in reset and stay
 -- silent.
 
-ruleset choice: choice_t; accept: boolean; l1req_ready: boolean do
+ruleset choice: shared_choice_t; accept: boolean; l1req_ready: boolean do
   rule "cycle with reset asserted"
     shared_choice(choice) & pin_low_allowed()
     & inputs_allowed(accept, l1req_ready, false)
@@ -726,19 +757,20 @@ ruleset choice: choice_t; accept: boolean; l1req_ready: boolean do
   begin
     undefine no_line;
     undefine no_answer;
-    clock(choice, no_line, accept, l1req_ready, false, no_answer, false, false);
+    clock(shared_op(choice), 1, no_line, accept, l1req_ready, false, no_answer, false, false);
   end;
+end;
 
-  ruleset first_line: line_t do
-    rule "cycle with reset asserted comparing a global instruction"
-      global_choice(choice) & pin_low_allowed()
-      & inputs_allowed(accept, l1req_ready, false)
-    ==>
-    var no_answer: id_t;
-    begin
-      undefine no_answer;
-      clock(choice, first_line, accept, l1req_ready, false, no_answer, false, false);
-    end;
+ruleset choice: global_choice_t; first_line: line_t; accept: boolean; l1req_ready: boolean do
+  rule "cycle with reset asserted comparing a global instruction"
+    compare_due & pin_low_allowed()
+    & inputs_allowed(accept, l1req_ready, false)
+  ==>
+  var no_answer: id_t;
+  begin
+    undefine no_answer;
+    clock(global_op(choice), global_lines(choice), first_line, accept, l1req_ready,
+          false, no_answer, false, false);
   end;
 end;
 
@@ -806,6 +838,9 @@ invariant "an id is held by exactly one request, response or buffer entry"
 
 invariant "no more entries are busy than the table holds"
   busy_entries() <= entries;
+
+invariant "a line return is offered only for a buffered response"
+  return_offered -> buffer_count > 0;
 
 -- Credits
 

@@ -3,6 +3,8 @@
 #   make ci          the continuous-integration checks (README)
 #   make bench       design rules and bench at both levels
 #   make model       protocol models (outside CI)
+#   make signoff     every level rebuilt and signed off, with the project's own checks (outside CI)
+#   make handoff     the hand-off views of both levels
 #   make LEVEL-STAGE flow stages, see flow/flow.mk
 
 BUILD ?= build
@@ -30,7 +32,7 @@ model:
 check-floorplan: bank_partition-check appledore_lsu-check
 
 # Constraints and taps before routing
-early: $(BUILD)/bank_partition/results/3_place.def $(BUILD)/appledore_lsu/results/3_place.def
+early: $(BUILD_DIR)/bank_partition/results/3_place.def $(BUILD_DIR)/appledore_lsu/results/3_place.def
 	signoff run signoff/bank_partition.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/bank_partition/results/3_place.def --out $(BUILD)/signoff/bank_partition-early
 	signoff run signoff/appledore_lsu.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/appledore_lsu/results/3_place.def --out $(BUILD)/signoff/appledore_lsu-early
 
@@ -39,8 +41,24 @@ early: $(BUILD)/bank_partition/results/3_place.def $(BUILD)/appledore_lsu/result
 lanes16:
 	BUILD=$(BUILD) bash scripts/run_lanes16.sh
 
-reset-x: $(BUILD)/bank_partition/synth/bank_partition.v $(BUILD)/appledore_lsu/synth/appledore_lsu.v
+reset-x: $(BUILD_DIR)/bank_partition/synth/bank_partition.v $(BUILD_DIR)/appledore_lsu/synth/appledore_lsu.v
 	BUILD=$(BUILD) bash scripts/reset_x_check.sh
 
-scan-shift: $(BUILD)/bank_partition/results/3_place.odb $(BUILD)/appledore_lsu/results/3_place.odb
+scan-shift: $(BUILD_DIR)/bank_partition/final/bank_partition.odb $(BUILD_DIR)/appledore_lsu/final/appledore_lsu.odb
 	BUILD=$(BUILD) bash scripts/scan_shift.sh
+
+# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+HANDOFF := $(BUILD_DIR)/handoff
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(level)-final $(level)-views)
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  for suffix in gds v spef sdc; do cp $(BUILD_DIR)/$$level/final/$$level.$$suffix $(HANDOFF)/; done; \
+	  cp $(BUILD_DIR)/$$level/views/$$level.lef $(BUILD_DIR)/$$level/views/$${level}_*.lib $(HANDOFF)/; \
+	done
+	ls -l $(HANDOFF)
+
+# Sign-off of every level from the sources, then the project's own checks
+.PHONY: signoff
+signoff:
+	BUILD=$(BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh

@@ -47,6 +47,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The outputs run on into the register file and the L1, so their slew at the pin is held to what
+# a cell input may see. Without it the router left 140 um wires from the output buffers to the
+# south edge with 550 ps of slew.
+set_max_transition 150 [all_outputs]
+
 # Port budgets
 # Budgets count from the mean clock arrival at the port registers, and apply to an interface's
 # signals in both directions.

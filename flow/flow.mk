@@ -162,3 +162,23 @@ appledore_lsu-final: $(BUMPS)
 $(BUMPS): $(appledore_lsu_FINAL)/appledore_lsu.odb $(SCRIPTS)/bump_points.tcl
 	BUMP_DB=$< BUMP_FILE=$@ BUMP_PITCH=50 BUMP_SIZE=16 BUMP_STEP=2 \
 	  $(OPENROAD_EXE) -exit $(SCRIPTS)/bump_points.tcl > $(BUILD_DIR)/appledore_lsu/logs/bump_points.log 2>&1
+
+# Flat timing of the routed block, both levels, each mode and corner in a session of its own
+FLAT_DIR := $(BUILD_DIR)/flat
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).txt))
+.PHONY: flat-timing
+flat-timing: $(FLAT_RUNS)
+	python3 $(PROJECT_DIR)/scripts/check_flat_timing.py $(FLAT_RUNS)
+
+$(FLAT_DIR)/%.txt: $(appledore_lsu_FINAL)/appledore_lsu.odb $(bank_partition_FINAL)/bank_partition.odb \
+                   $(PROJECT_DIR)/constraints/appledore_lsu.sdc $(SCRIPTS)/flat_timing.tcl
+	mkdir -p $(FLAT_DIR)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_LIBS="$($(word 2,$(subst _, ,$*))_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_64x64.lib" \
+	FLAT_TOP_NETLIST=$(appledore_lsu_FINAL)/appledore_lsu.v FLAT_TOP_SPEF=$(appledore_lsu_FINAL)/appledore_lsu.spef \
+	FLAT_PARTITION_NETLIST=$(bank_partition_FINAL)/bank_partition.v \
+	FLAT_PARTITION_SPEF=$(bank_partition_FINAL)/bank_partition.spef \
+	FLAT_SDC=$(PROJECT_DIR)/constraints/appledore_lsu.sdc FLAT_REPORT=$@.tmp \
+	  $(OPENROAD_EXE) -exit -threads $(NUM_CORES) $(SCRIPTS)/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+	for suffix in setup hold latency skew; do mv $@.tmp.$$suffix $@.$$suffix; done
+	mv $@.tmp $@

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a routed level to no router violation and no negative slack, unless signoff/pending lists it."""
+"""Holds a routed level to no router violation, no negative slack and the SLVT share, unless signoff/pending lists it."""
 import argparse
 import re
 import sys
@@ -30,7 +30,7 @@ def main():
     else:
         count = len(re.findall(r"^violation type:", drc.read_text(), re.M))
         print(f"router violations: {count}")
-        if count and f"{args.level}:router_violations" not in listed:
+        if count and f"{args.level}_router_violations" not in listed:
             failures.append(f"{count} router violations")
 
     # Slack after extraction
@@ -46,8 +46,20 @@ def main():
                 continue
             slack = float(found[1])
             print(f"worst slack {kind}: {slack} ps")
-            if slack < 0 and f"{args.level}:route_slack_{kind}" not in listed:
+            if slack < 0 and f"{args.level}_route_slack_{kind}" not in listed:
                 failures.append(f"negative {kind} slack {slack} ps")
+
+    # SLVT share of the routed cells
+    slvt_limit = 28.0
+    if final.is_file():
+        found = re.search(r"^standard cells (\d+), SLVT (\d+) \(([\d.]+)%\)", final.read_text(), re.M)
+        if not found:
+            failures.append(f"no SLVT line in {final}")
+        else:
+            share = 100.0 * int(found[2]) / max(int(found[1]), 1)
+            print(f"SLVT share: {share:.1f}% of {found[1]} cells")
+            if share > slvt_limit and f"{args.level}_slvt_share" not in listed:
+                failures.append(f"SLVT share {share:.1f}% over {slvt_limit}%")
 
     for failure in failures:
         print(f"FAIL {args.level}: {failure}")

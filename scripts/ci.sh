@@ -29,20 +29,29 @@ step() {
 # Locked limits
 step lock signoff lock
 
-# Function: design rules and bench at both levels
-step partition-function signoff run signoff/bank_partition.toml --only lock,design,bench,mutants --out "$BUILD/ci/so_partition_function"
-step top-function signoff run signoff/appledore_lsu.toml --only lock,design,bench,mutants --out "$BUILD/ci/so_top_function"
+# Function: design rules, bench, coverage and mutants at both levels
+step partition-function signoff run signoff/bank_partition.toml --only lock,design,bench,coverage,mutants -D build="$BUILD" --out "$BUILD/ci/so_partition_function"
+step top-function signoff run signoff/appledore_lsu.toml --only lock,design,bench,coverage,mutants -D build="$BUILD" --out "$BUILD/ci/so_top_function"
 
-# Flow at full size, as far as each level goes: the partition through routing and its views, the
-# top through placement
+# Flow at full size through detailed routing, the partition first since the top is built on its views
 step partition-flow make BUILD="$BUILD" bank_partition-place-report bank_partition-final bank_partition-views
-step partition-early signoff run signoff/bank_partition.toml --early "$BUILD/bank_partition/results/3_place.def" --out "$BUILD/ci/so_partition_early"
+step partition-early signoff run signoff/bank_partition.toml --early "$BUILD/bank_partition/results/3_place.def" -D build="$BUILD" --out "$BUILD/ci/so_partition_early"
 step partition-route-check python3 scripts/check_route.py --level bank_partition --build "$BUILD"
-step top-flow make BUILD="$BUILD" appledore_lsu-place-report
-step top-early signoff run signoff/appledore_lsu.toml --early "$BUILD/appledore_lsu/results/3_place.def" --out "$BUILD/ci/so_top_early"
+step top-flow make BUILD="$BUILD" appledore_lsu-place-report appledore_lsu-final
+step top-early signoff run signoff/appledore_lsu.toml --early "$BUILD/appledore_lsu/results/3_place.def" -D build="$BUILD" --out "$BUILD/ci/so_top_early"
+step top-route-check python3 scripts/check_route.py --level appledore_lsu --build "$BUILD"
+
+# The committed feed points must be those of the routed top
+step bump-points diff "$BUILD/appledore_lsu/final/bump_points.toml" signoff/appledore_lsu.bumps.toml
 
 # Floorplan and scan targets
 step floorplan-check make BUILD="$BUILD" check-floorplan
+
+# The routed netlists against the RTL
+step equivalence make BUILD="$BUILD" bank_partition-equivalence appledore_lsu-equivalence
+
+# Timing, insertion and skew through both levels
+step flat-timing make BUILD="$BUILD" flat-timing
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

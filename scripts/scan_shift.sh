@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift through every chain of both placed levels
+# Scan shift through every chain of both routed levels
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,11 +15,11 @@ bash tests/kit_models.sh "$out/models" || exit 1
 
 failed=0
 
-# Netlists from the placed databases
+# Netlists from the routed databases
 for level in bank_partition appledore_lsu; do
-    database=$BUILD/$level/results/3_place.odb
+    database=$BUILD/$level/final/$level.odb
     if [ ! -f "$database" ]; then
-        echo "$level: FAIL, $database is missing (run the flow to placement)"
+        echo "$level: FAIL, $database is missing (run the flow to the final stage)"
         failed=1
         continue
     fi
@@ -29,8 +29,6 @@ for level in bank_partition appledore_lsu; do
         failed=1
     fi
 
-    # The stitcher names each lockup latch after its output net, which C++ models can't hold
-    perl -pi -e 's/^(\s*DLL\w+\s+)(scan_lockup_\w+)(\s*\()/$1$2_latch$3/' "$out/$level.v"
 done
 [ "$failed" -eq 0 ] || exit 1
 

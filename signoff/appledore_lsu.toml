@@ -1,11 +1,14 @@
-include = "signoff/appledore_lsu.limits.toml"
+include = ["signoff/appledore_lsu.limits.toml", "signoff/appledore_lsu.bumps.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/appledore_lsu/synth/appledore_lsu.v"
-def = "build/appledore_lsu/final/appledore_lsu.def"
-gds = "build/appledore_lsu/final/appledore_lsu.gds"
+synth = "$build/appledore_lsu/synth/appledore_lsu.v"
+def = "$build/appledore_lsu/final/appledore_lsu.def"
+gds = "$build/appledore_lsu/final/appledore_lsu.gds"
 
 # Reset and scan pins have no budget of their own: they sit among the request and writeback pins
 # and take the request budget in and the writeback budget out
@@ -67,9 +70,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "bank_partition"
-lef = "build/bank_partition/views/bank_partition.lef"
-gds = "build/bank_partition/final/bank_partition.gds"
-lib = { slow = "build/bank_partition/views/bank_partition_slow.lib", fast = "build/bank_partition/views/bank_partition_fast.lib", typical = "build/bank_partition/views/bank_partition_typical.lib" }
+lef = "$build/bank_partition/views/bank_partition.lef"
+gds = "$build/bank_partition/final/bank_partition.gds"
+lib = { slow = "$build/bank_partition/views/bank_partition_slow.lib", fast = "$build/bank_partition/views/bank_partition_fast.lib", typical = "$build/bank_partition/views/bank_partition_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,10 +2,13 @@ include = "signoff/bank_partition.limits.toml"
 design = "designs/bank_partition.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/bank_partition/synth/bank_partition.v"
-def = "build/bank_partition/final/bank_partition.def"
-gds = "build/bank_partition/final/bank_partition.gds"
+synth = "$build/bank_partition/synth/bank_partition.v"
+def = "$build/bank_partition/final/bank_partition.def"
+gds = "$build/bank_partition/final/bank_partition.gds"
 
 # Boundary delays come from the planned flat clock arrivals, counted from this block's clock pin
 [[timing.port]]

@@ -122,7 +122,7 @@ def role(cell, modules):
         return "block"
     if re.match(r"(BUF|HB)\w*_ASAP7", cell):
         return "buffer"
-    if re.match(r"INV\w*_ASAP7", cell):
+    if re.match(r"(CK)?INV\w*_ASAP7", cell):
         return "inverter"
     if re.match(r"SDFH\w*_ASAP7", cell):
         return "flop"

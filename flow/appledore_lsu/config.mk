@@ -76,7 +76,7 @@ export CONSTRAINTS_FILE = $(SDC_FILE)
 
 # Timing repair after the tree and at global route
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
 
 # Finishing
 # The partitions' GDS goes into the top's, and the register-file SRAMs have none.

@@ -24,7 +24,8 @@ proc lockup_latch {block db flavour name data clock place} {
   set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$flavour] $name]
   $latch setLocation {*}$place
   $latch setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # The net takes its own name, since a netlist can't hold an instance and a net of one name
+  set output [odb::dbNet_create $block ${name}_q]
   [$latch findITerm D] connect $data
   [$latch findITerm CLK] connect $clock
   [$latch findITerm Q] connect $output

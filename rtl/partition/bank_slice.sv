@@ -202,11 +202,23 @@ module bank_slice
   assign write_word = atomic_q ? atomic_value : store_word;
 
   // Checks
+  // Registers power up in any state and this block sees the reset three stages after the pin,
+  // so the checks start only once a reset has been seen. Synthesis leaves this part out.
+`ifndef SYNTHESIS
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(write_back_q & access))
         else $error("bank %0d: write-back and a new access in the same cycle", BANK);
     end
   end
+`endif
 
 endmodule

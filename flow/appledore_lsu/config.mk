@@ -78,6 +78,10 @@ export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
+# Routed wires came out longer than repair's estimates, and nine repair buffers ended 10 to 15%
+# over the 320 ps slew limit, so repair aims 20% inside it.
+export SLEW_MARGIN = 20
+
 # Finishing
 # The partitions' GDS goes into the top's, and the register-file SRAMs have none.
 export ADDITIONAL_GDS = $(BUILD)/bank_partition/final/bank_partition.gds

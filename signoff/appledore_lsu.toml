@@ -76,6 +76,15 @@ lib = { slow = "$build/bank_partition/views/bank_partition_slow.lib", fast = "$b
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_partition_*/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+reason = "scan chains are stitched after placement, with the top's own segment and a lockup latch ahead of each partition's scan inputs; functional mode holds scan_en low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain passes from the top's clock tree into a partition's; each is open while the clock is low and holds the last bit for half a cycle"
+
+# Each partition draws what its own sign-off measured (run 8), through its pins on the top's grid
+[power]
+macro_mw.bank_partition = 62.4

@@ -75,10 +75,10 @@ gds = "$build/bank_partition/final/bank_partition.gds"
 lib = { slow = "$build/bank_partition/views/bank_partition_slow.lib", fast = "$build/bank_partition/views/bank_partition_fast.lib", typical = "$build/bank_partition/views/bank_partition_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_partition_*/scan_in*"]
+hold = { scan_en = 0, "bank_partition/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, with the top's own segment and a lockup latch ahead of each partition's scan inputs; functional mode holds scan_en low"
+reason = "scan chains are stitched after placement, with the top's own segment and a lockup latch ahead of each partition's scan inputs; functional mode holds scan_en low, and the partition's own sign-off shows that it reads no scan input then"
 
 [[allow]]
 what = "latch"

@@ -51,8 +51,7 @@ number in the run table. Where nothing covers a row yet, it says so.
      - ``l1req_ready`` drives the L1 output register's clock-gate enable directly, within the
        572 ps that its input delay leaves.
      - ``test=global_loads`` and ``test=global_stores`` with ``l1req_ready`` toggled at random and
-       every id scoreboarded, and the path in the top's placement timing (run 4). Sign-off timing
-       is not run yet.
+       every id scoreboarded, and the path in the top's sign-off timing (runs 10 and 13).
    * - R5
      - When ``l1req_ready`` fell, about five store lines were already on their way to a four-entry
        queue, which overflowed.
@@ -74,8 +73,9 @@ number in the run table. Where nothing covers a row yet, it says so.
        pass ran, and lane 0 compared against lane 16's value.
      - moderate
      - The compare register has 32 lanes at both settings and is written by lane number.
-     - not run yet. The case needs ``test=atomics`` on a build with ``LANES_PER_PASS`` set to 16
-       in the package, which is not part of the signed-off bench.
+     - ``make lanes16``, which builds the design with ``LANES_PER_PASS`` set to 16 and runs the
+       compare-and-swap case, ``test=atomics`` and ``test=conflicts``. It is outside the signed-off
+       bench.
    * - R8
      - Counted from the clock pin, the writeback output missed its budget by about 240 ps and input
        hold missed by about 220 ps, with port registers about 600 ps down the tree.
@@ -84,15 +84,16 @@ number in the run table. Where nothing covers a row yet, it says so.
        latency is not charged against them, and the insertion limit is what the neighbours rely
        on. The integration notes publish that mean arrival, and the port registers stay within
        30 ps of it to bound hold delay.
-     - run 5 for the partition's own tree. The flat insertion, skew and hold checks are not run
-       yet.
+     - run 12 for the partition's own tree, and flat timing of run 13: insertion 436.4 ps and
+       skew 73.7 ps at SS, worst register hold +6.5 ps at FF.
    * - R9
      - With 60% of the period given to the top, 381 ps remained from the partition's clock pin, and
        a 280 ps tree with clock-to-output and uncertainty took 384 ps.
      - moderate
      - Partition boundary delays are derived from the planned flat clock arrivals, and flat timing
        across both levels is the judge.
-     - run 5 for the partition alone. Flat timing across both levels is not run yet.
+     - flat timing of run 13, in both modes at SS and FF: paths into the partitions +42.4 ps
+       setup and +69.6 ps hold, paths out of them +46.1 ps setup and +23.7 ps hold.
    * - R10
      - The top's flops came to about 21,000 and the matrix alone to about 24,000 cells, near 60,000
        against the estimate of 38,000.

@@ -5,7 +5,7 @@ Runs
 One row a run. WNS and TNS are setup at the SS corner with 5% OCV and the clock uncertainty, from
 the flow's own timing after the stage named; hold is at SS until the clock tree is built. Overflow is
 global-route overflow and DRC the router's violation count (blank until those stages run). Area is
-standard-cell area. Each run that decided something has a record.
+the flow's design area (cells and macros). Each run that decided something has a record.
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +94,87 @@ standard-cell area. Each run that decided something has a record.
      - 149,245
      -
      - `Top route <006_top_route.rst>`_
+   * - 7
+     - bank_partition
+     - 373e70a
+     - whole sign-off (run 5 layout)
+     - \+22.8 (sign-off)
+     - 0
+     - \+2.2 (FF)
+     - 0
+     - 0
+     - 56,557
+     - 12,959
+     - `First whole partition sign-off <007_partition_signoff.rst>`_
+   * - 8
+     - bank_partition
+     - 900dc77, a11c42e
+     - routed, GDS, views, sign-off PASS
+     - \+36.9 (sign-off)
+     - 0
+     - \+6.4 (FF)
+     - 0
+     - 0
+     - 54,593
+     - 12,799
+     - `Partition sign-off passes <008_partition_signoff_pass.rst>`_
+   * - 9
+     - appledore_lsu
+     - a11c42e
+     - routed, GDS, flat timing
+     - 0.0
+     - 0
+     - \+5.1 (FF)
+     - 0
+     - 0
+     - 150,041
+     - 119,155
+     - `Top output slew, flat timing, scan chains <009_top_output_slew_and_flat.rst>`_
+   * - 10
+     - appledore_lsu
+     - a11c42e
+     - whole sign-off, stopped in the router check
+     - 0.0 (sign-off, a latch)
+     - 0
+     - \+4.6 (FF)
+     - 0
+     - markers in 2 tiles
+     - 150,041
+     - 119,155
+     - `First whole top sign-off <010_top_signoff.rst>`_
+   * - 11
+     - both
+     - 07bb2fe, 340c1e0
+     - routed; top sign-off stopped; partition rebuilt
+     - \+32.1 / -6.1
+     - 0 / -6.1
+     - \+5.2 / -3.7
+     - 0
+     - 0
+     - 149,177 / 149,155
+     - 119,112 /
+     - `Port buffers, slew margin, partition rebuilt <011_top_port_buffers_and_rebuild.rst>`_
+   * - 12
+     - bank_partition
+     - 07bb2fe, 17e823a
+     - routed, GDS, views, sign-off PASS
+     - \+41.4 (sign-off)
+     - 0
+     - \+6.6 (FF)
+     - 0
+     - 0
+     - 54,411
+     - 12,799
+     - `Partition of the current flow <012_partition_signoff_again.rst>`_
+   * - 13
+     - appledore_lsu
+     - 5f975d8
+     - routed, GDS, flat timing, sign-off slack, electrical, power, ir
+     - \+32.6 (sign-off)
+     - 0
+     - \+6.8 (FF)
+     - 0
+     - 0
+     - 160,373
+     - 119,942
+     - `The top's current layout <013_top_current_layout.rst>`_

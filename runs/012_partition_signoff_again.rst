@@ -45,5 +45,5 @@ in errors of the SDC and exceptions checks when the disk filled up, and was run 
 
 The four surviving control mutants are the ones that ``tb/README.rst`` lists, none of which
 changes what the ports show. Equivalence of the routed netlist to the RTL was proved by
-``make bank_partition-equivalence`` in the CI run of 5f975d8. The partition's scan shift was last
-run on the layout of run 8.
+``make bank_partition-equivalence`` in the CI run of 5f975d8. The partition's scan shift passed on
+this layout (run 13).

@@ -75,5 +75,9 @@ files' Liberty power (5.8 mW each) is nearly three times the specification's est
 step is the grid over the partitions' supply pins and the register files, judged with this
 analysis.
 
-Not run on this layout: DRC, the router check, clocks, SDC, exceptions, gate-level simulation,
-and the top's scan shift.
+``make scan-shift`` (``scripts/scan_shift.sh``) shifted a pattern through every chain of both
+routed netlists of this layout and passed, in 31 minutes with 3 threads, most of it compiling the
+top's model: eight partition chains of 653 flops, and eight top chains of 5,695 or 5,696 flops and
+four lockup latches, each through chain N of all four partitions in index order.
+
+Not run on this layout: DRC, the router check, clocks, SDC, exceptions and gate-level simulation.

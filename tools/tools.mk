@@ -19,6 +19,11 @@ export LAYER_PARASITICS_FILE := $(TOOLS_DIR)/layout_setup.tcl
 # expands when it reads the arguments.
 ROUTER_SETTINGS := 'CTS_ARGS=-sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew $$(CLOCK_SKEW_LIMIT)'
 
+# Repair of the routed top before fillers, with the router's own routed-timing repair
+# (tools/routed_repair.tcl); the top's flow settings name it as the fill step's first hook.
+export ROUTED_REPAIR_TCL := $(TOOLS_DIR)/routed_repair.tcl
+export ROUTED_REPAIR_SLEW_MARGIN := 10
+
 # Synthesis
 # Scan flops come only from the scan swap, and DFFHQx4 has no scan twin. The make file hands over
 # RVT and LVT libraries alone, which leaves SLVT to layout repair.

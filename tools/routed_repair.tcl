@@ -1,0 +1,23 @@
+# Repair of the routed top, before fillers (the fill step's PRE_FILLCELL_TCL)
+#
+# Routed wires on some long nets in the spine came out longer than the repairs at global route
+# estimated, and the loads at their far ends broke the slew limit at the slow corner. This step
+# extracts the routed wires and lets the router's routed-timing repair mend every pin that lies
+# within ROUTED_REPAIR_SLEW_MARGIN percent of its limit, by resizing and buffering, with an
+# incremental detailed route and a new extraction after each round. A round that makes timing
+# worse is taken back by the repair itself. Hold repair and the moving of nets to faster layers
+# are left out, so that the step changes only the nets that break or nearly break a limit.
+
+set margin $::env(ROUTED_REPAIR_SLEW_MARGIN)
+set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+repair_routed_timing -rounds 2 -skip_hold -skip_layers -extract_args $extraction \
+  -design_args [list -slew_margin $margin]
+
+set faults [check_wiring]
+if {$faults > 0} {
+  utl::error FLW 951 "Routed repair left $faults wiring faults."
+}
+
+# The rest of the step and its reports read extracted wires, not the repair's working values.
+extract_parasitics {*}$extraction
+report_check_types -max_slew -max_capacitance -violators

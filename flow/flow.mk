@@ -36,6 +36,7 @@ bank_partition_FLOORPLAN_SCRIPTS := $(SCRIPTS)/cell_choice.tcl $(SCRIPTS)/partit
 bank_partition_PLACE_SCRIPTS := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/placement_timing.tcl
 bank_partition_CTS_SCRIPTS := $(SCRIPTS)/clock_tree_prepare.tcl $(SCRIPTS)/clock_tree_timing.tcl
 bank_partition_ROUTE_SCRIPTS :=
+bank_partition_FILL_SCRIPTS :=
 bank_partition_FINAL_SCRIPTS :=
 bank_partition_GDS :=
 
@@ -52,6 +53,7 @@ appledore_lsu_FLOORPLAN_SCRIPTS := $(SCRIPTS)/cell_choice.tcl $(SCRIPTS)/top_pin
 appledore_lsu_PLACE_SCRIPTS := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/placement_timing.tcl
 appledore_lsu_CTS_SCRIPTS := $(SCRIPTS)/clock_tree_prepare.tcl $(SCRIPTS)/clock_tree_timing.tcl
 appledore_lsu_ROUTE_SCRIPTS :=
+appledore_lsu_FILL_SCRIPTS := $(ROUTED_REPAIR_TCL)
 appledore_lsu_FINAL_SCRIPTS := $(SCRIPTS)/top_final_rc.tcl
 appledore_lsu_GDS := $(BUILD_DIR)/bank_partition/final/bank_partition.gds
 
@@ -126,8 +128,13 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_ROUTE_SCRIPTS)
 	$$(call orfs,$(1)) do-5_1_grt
 	$$(call stage_report,$(1),5_1_grt,$$@,global_routing)
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The fill step is a stage of its own, so that a repair of the routed database in its first hook
+# starts again from the saved detailed route.
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call orfs,$(1)) do-5_2_route
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_2_route.odb $$($(1)_FILL_SCRIPTS)
+	$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call stage_report,$(1),5_route,$$@,extraction)
 
 $$($(1)_FINAL)/$(1).odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_FINAL_SCRIPTS) $$($(1)_GDS)

@@ -86,6 +86,12 @@ export SLEW_MARGIN = 40
 # step had put it back, so repair keeps every buffer.
 export SKIP_BUFFER_REMOVAL = 1
 
+# Routed repair
+# A few long nets in the spine came out of detailed routing over the slew limit at the slow
+# corner. The fill step first repairs the routed database (the hook that the tool settings name),
+# keeping 10% inside each limit.
+export PRE_FILLCELL_TCL = $(ROUTED_REPAIR_TCL)
+
 # Finishing
 # The partitions' GDS goes into the top's, and the register-file SRAMs have none.
 export ADDITIONAL_GDS = $(BUILD)/bank_partition/final/bank_partition.gds

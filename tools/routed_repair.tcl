@@ -18,6 +18,9 @@ if {$faults > 0} {
   utl::error FLW 951 "Routed repair left $faults wiring faults."
 }
 
+# The router's markers after the repair, in the same format as the detailed route's report
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt
+
 # The rest of the step and its reports read extracted wires, not the repair's working values.
 extract_parasitics {*}$extraction
 report_check_types -max_slew -max_capacitance -violators

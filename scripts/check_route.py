@@ -17,21 +17,26 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--repaired", action="store_true",
+                        help="the level repairs its routed database before fillers, and that route's markers count too")
     args = parser.parse_args()
 
     reports = Path(args.build) / args.level / "reports"
     listed = pending_keys(Path(args.pending))
     failures = []
 
-    # Router violations
-    drc = reports / "5_route_drc.rpt"
-    if not drc.is_file():
-        failures.append(f"{drc} is missing")
-    else:
+    # Router violations, after the detailed route and after the repair of the routed database
+    drc_reports = [reports / "5_route_drc.rpt"]
+    if args.repaired:
+        drc_reports.append(reports / "5_3_repair_drc.rpt")
+    for drc in drc_reports:
+        if not drc.is_file():
+            failures.append(f"{drc} is missing")
+            continue
         count = len(re.findall(r"^violation type:", drc.read_text(), re.M))
-        print(f"router violations: {count}")
+        print(f"router violations in {drc.name}: {count}")
         if count and f"{args.level}_router_violations" not in listed:
-            failures.append(f"{count} router violations")
+            failures.append(f"{count} router violations in {drc.name}")
 
     # Slack after extraction
     final = reports / "6_final.rpt"

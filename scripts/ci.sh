@@ -39,7 +39,7 @@ step partition-early signoff run signoff/bank_partition.toml --early "$BUILD/ban
 step partition-route-check python3 scripts/check_route.py --level bank_partition --build "$BUILD"
 step top-flow make BUILD="$BUILD" appledore_lsu-place-report appledore_lsu-final
 step top-early signoff run signoff/appledore_lsu.toml --early "$BUILD/appledore_lsu/results/3_place.def" -D build="$BUILD" --out "$BUILD/ci/so_top_early"
-step top-route-check python3 scripts/check_route.py --level appledore_lsu --build "$BUILD"
+step top-route-check python3 scripts/check_route.py --level appledore_lsu --build "$BUILD" --repaired
 
 # The committed feed points must be those of the routed top
 step bump-points diff "$BUILD/appledore_lsu/final/bump_points.toml" signoff/appledore_lsu.bumps.toml

@@ -38,7 +38,7 @@ step scan-shift make BUILD="$BUILD" scan-shift
 step reset-x make BUILD="$BUILD" reset-x
 step floorplan make BUILD="$BUILD" check-floorplan
 step route-partition python3 scripts/check_route.py --level bank_partition --build "$BUILD"
-step route-top python3 scripts/check_route.py --level appledore_lsu --build "$BUILD"
+step route-top python3 scripts/check_route.py --level appledore_lsu --build "$BUILD" --repaired
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -23,6 +23,7 @@ ROUTER_SETTINGS := 'CTS_ARGS=-sink_clustering_enable -repair_clock_nets -buf_lis
 # (tools/routed_repair.tcl); the top's flow settings name it as the fill step's first hook.
 export ROUTED_REPAIR_TCL := $(TOOLS_DIR)/routed_repair.tcl
 export ROUTED_REPAIR_SLEW_MARGIN := 10
+export ROUTED_REPAIR_HOLD_MARGIN := 8
 
 # Synthesis
 # Scan flops come only from the scan swap, and DFFHQx4 has no scan twin. The make file hands over

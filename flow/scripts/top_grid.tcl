@@ -37,8 +37,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.456 0.456}
 
 # Partitions
+# Over each partition the M7 straps stand every 5.4 um for each rail, twice as close as the core's,
+# and replace those. The drop analysis feeds a partition's current into each of its M6 supply pins
+# at the partition's centre line, and with the core's 10.8 um pitch up to 7.6 um of the 0.288 um
+# M6 pin lay between an M7 strap and that line: the largest drop of any segment of the top's
+# supply (9.2 mV of the 14.6 mV at u_partition_2, run 16). The top routes almost no signal over
+# the partitions on M7 (70 um of wire in run 17), so these straps cost no routing.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells bank_partition -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid partition -layers {M7 M8}
 
 # Pending table SRAMs
 # The core's M5 straps cross each SRAM's M4 supply bars only once or twice, and the register

@@ -10,7 +10,7 @@
 # Routing also took hold slack from input ports to the port registers behind clock gates: after
 # the top's M6 to M7 cuts were changed, the flow read +1.7 ps after routing against +10.1 ps at
 # global route, and sign-off read -1.5 ps at FF (run 16). The repair therefore pads hold to
-# ROUTED_REPAIR_HOLD_MARGIN ps at the fast corner, which covers the 3 ps by which sign-off read
+# ROUTED_REPAIR_HOLD_MARGIN ps, which covers the 3 ps by which sign-off read
 # that path below the flow. Only ends under that margin are padded: without -hold_missed_only the
 # repair also padded every end that it judged narrow for coupling and variation, 4,380 buffers
 # and 7,676 resized cells for 10 ends under the margin.

@@ -84,16 +84,17 @@ number in the run table. Where nothing covers a row yet, it says so.
        latency is not charged against them, and the insertion limit is what the neighbours rely
        on. The integration notes publish that mean arrival, and the port registers stay within
        30 ps of it to bound hold delay.
-     - run 12 for the partition's own tree, and flat timing of run 13: insertion 436.4 ps and
-       skew 73.7 ps at SS, worst register hold +6.5 ps at FF.
+     - run 12 for the partition's own tree, and flat timing of run 17: insertion 440.7 ps and
+       skew 71.6 ps at SS, worst register hold +6.5 ps at FF; port registers within 10.6 ps of
+       their mean arrival.
    * - R9
      - With 60% of the period given to the top, 381 ps remained from the partition's clock pin, and
        a 280 ps tree with clock-to-output and uncertainty took 384 ps.
      - moderate
      - Partition boundary delays are derived from the planned flat clock arrivals, and flat timing
        across both levels is the judge.
-     - flat timing of run 13, in both modes at SS and FF: paths into the partitions +42.4 ps
-       setup and +69.6 ps hold, paths out of them +46.1 ps setup and +23.7 ps hold.
+     - flat timing of run 17, in both modes at SS and FF: paths into the partitions +30.7 ps
+       setup and +76.5 ps hold, paths out of them +36.1 ps setup and +23.7 ps hold.
    * - R10
      - The top's flops came to about 21,000 and the matrix alone to about 24,000 cells, near 60,000
        against the estimate of 38,000.

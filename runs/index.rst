@@ -178,3 +178,51 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 160,373
      - 119,942
      - `The top's current layout <013_top_current_layout.rst>`_
+   * - 14
+     - appledore_lsu
+     - ce6dc19, 4a135e4
+     - routed, repaired after routing; sign-off slack and electrical
+     - \+32.6 (sign-off)
+     - 0
+     - \+6.8 (FF)
+     - 0
+     - 0
+     - 160,394
+     -
+     - `Repair of the routed top <014_top_routed_repair.rst>`_
+   * - 15
+     - appledore_lsu
+     - da557e0 (its M8 and M9 straps)
+     - routed; sign-off slack, electrical, power, ir
+     - \+16.8 (sign-off)
+     - 0
+     - \+5.0 (FF)
+     - 0
+     - 0
+     - 160,689
+     -
+     - `A stronger M8 and M9 mesh at the top <015_top_mesh.rst>`_
+   * - 16
+     - appledore_lsu
+     - da557e0
+     - routed; whole sign-off stopped
+     - \+26.5 (sign-off)
+     - 0
+     - -1.5 (FF)
+     - 0
+     - 0
+     - 163,125
+     - 120,544
+     - `Whole top sign-off on the layout of da557e0 <016_top_signoff_stopped.rst>`_
+   * - 17
+     - appledore_lsu
+     - e9e3f61
+     - routed; whole sign-off
+     - \+24.5 (sign-off)
+     - 0
+     - \+9.8 (FF)
+     - 0
+     - 0
+     - 160,027
+     - 119,639
+     - `The final top and its whole sign-off <017_top_signoff.rst>`_

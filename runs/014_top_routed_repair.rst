@@ -1,6 +1,6 @@
-=====================================
+================================
 Run 14: repair of the routed top
-=====================================
+================================
 
 The top of run 13 was rebuilt on this machine from the committed flow (same cells, same slack)
 and then given a repair of its routed database as the first hook of the fill step (ce6dc19,

@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run 15: a stronger M8 and M9 mesh at the top
-===========================================
+============================================
 
 The top of run 14 with the M8 and M9 straps of the power mesh widened and brought closer: M8
 2.0 um every 10 um for each rail (was 1.6 every 25), M9 3.0 um every 10 um (was 1.6 every 25),

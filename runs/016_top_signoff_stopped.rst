@@ -1,6 +1,6 @@
-=================================================
+===================================================
 Run 16: whole top sign-off on the layout of da557e0
-=================================================
+===================================================
 
 The top built with the flow of da557e0 (the M8 and M9 mesh of run 15, M6 to M7 cuts at an 80 nm
 pitch, the routed repair for slew only) over the partition of run 12: 163,125 cells, and in the

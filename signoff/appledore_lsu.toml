@@ -73,6 +73,8 @@ name = "bank_partition"
 lef = "$build/bank_partition/views/bank_partition.lef"
 gds = "$build/bank_partition/final/bank_partition.gds"
 lib = { slow = "$build/bank_partition/views/bank_partition_slow.lib", fast = "$build/bank_partition/views/bank_partition_fast.lib", typical = "$build/bank_partition/views/bank_partition_typical.lib" }
+# The partition's own whole sign-off of the same build, which the top's levels check reads
+report = "$build/signoff/bank_partition/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, "bank_partition/scan_in" = 0 }

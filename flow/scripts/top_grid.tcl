@@ -42,7 +42,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.456 0.456}
 # at the partition's centre line, and with the core's 10.8 um pitch up to 7.6 um of the 0.288 um
 # M6 pin lay between an M7 strap and that line: the largest drop of any segment of the top's
 # supply (9.2 mV of the 14.6 mV at u_partition_2, run 16). The top routes almost no signal over
-# the partitions on M7 (70 um of wire in run 17), so these straps cost no routing.
+# the partitions on M7 (70 um of wire before this change), so these straps cost no routing.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells bank_partition -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -226,3 +226,15 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 160,027
      - 119,639
      - `The final top and its whole sign-off <017_top_signoff.rst>`_
+   * - 18
+     - both
+     - 27e7f6c
+     - partition whole sign-off PASS again; top levels and records
+     - \+41.4 (partition, sign-off)
+     - 0
+     - \+6.6 (FF)
+     -
+     - 0
+     - 54,411 / 160,027
+     -
+     - `The partition judged again, the top's records <018_records.rst>`_

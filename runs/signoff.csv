@@ -1,4 +1,5 @@
 name,figure,value
+appledore_lsu,power_mw,324.841
 bank_partition,bench_coalesced_global_loads_per_cycle,1
 bank_partition,bench_coalesced_global_store_lines_per_cycle,1
 bank_partition,bench_conflict_free_load_latency,7

@@ -25,6 +25,7 @@ With the partition's report in place, the top's ``levels`` check passes (22 s)::
             fail pending/*: nothing fails under the pending row appledore_lsu:levels: remove the row
 
 and its row was taken out of ``signoff/pending``. The run with ``--record`` of the top's other
-figure checks had passed bench, size, placement, slack and routing, and was still running the
-constraint audits behind ``constrained`` and ``exceptions`` when this record was written; until it
-ends and its rows are committed, ``record`` stays open.
+figure checks then ended (84 minutes; bench, size, placement, slack, routing, constrained and
+exceptions pass) and wrote 16 figures to ``runs/signoff.csv``, with the power of the run above:
+17 rows for the top. Its own power check had stopped for the reason given above. The ``record``
+check has not yet run against these rows; ``signoff/pending`` is empty.

@@ -1,5 +1,21 @@
 name,figure,value
+appledore_lsu,bench_coalesced_global_loads_per_cycle,1
+appledore_lsu,bench_coalesced_global_store_lines_per_cycle,1
+appledore_lsu,bench_conflict_free_load_latency,7
+appledore_lsu,bench_cycles,3674
+appledore_lsu,bench_warp_accesses_per_cycle,1
+appledore_lsu,cell_area_um2,21375.7
+appledore_lsu,core_area_um2,67996.5
+appledore_lsu,die_area_um2,182565
+appledore_lsu,excepted_endpoints,0
+appledore_lsu,exceptions,2
+appledore_lsu,hold_slack_ns,0.009814
+appledore_lsu,period_ns,0.952
 appledore_lsu,power_mw,324.841
+appledore_lsu,setup_slack_ns,0.024539
+appledore_lsu,synth_cells,81259
+appledore_lsu,timed_endpoints,118722
+appledore_lsu,wire_length_um,3.71094e+06
 bank_partition,bench_coalesced_global_loads_per_cycle,1
 bank_partition,bench_coalesced_global_store_lines_per_cycle,1
 bank_partition,bench_conflict_free_load_latency,7

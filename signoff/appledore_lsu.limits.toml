@@ -56,3 +56,7 @@ min = 1.0
 [[goal]]
 figure = "bench_max_conflict_free_load_latency"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 183000

@@ -5,6 +5,7 @@
 #   make model       protocol models (outside CI)
 #   make signoff     every level rebuilt and signed off, with the project's own checks (outside CI)
 #   make handoff     the hand-off views of both levels
+#   make records     cells by class and unit, and pictures, of both routed levels (flow/records.mk)
 #   make LEVEL-STAGE flow stages, see flow/flow.mk
 
 BUILD ?= build
@@ -57,6 +58,11 @@ handoff: $(foreach level,$(LEVELS),$(level)-final $(level)-views)
 	  cp $(BUILD_DIR)/$$level/views/$$level.lef $(BUILD_DIR)/$$level/views/$${level}_*.lib $(HANDOFF)/; \
 	done
 	ls -l $(HANDOFF)
+
+# Records of the routed levels, read from BUILD without rebuilding it
+.PHONY: records
+records:
+	$(MAKE) -f flow/records.mk BUILD=$(BUILD) records
 
 # Sign-off of every level from the sources, then the project's own checks
 .PHONY: signoff

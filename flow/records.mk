@@ -76,7 +76,7 @@ $(RECORDS)/appledore_lsu_5_1_grt.def $(RECORDS)/appledore_lsu_gcells.txt &: \
     $(BUILD_DIR)/appledore_lsu/results/5_1_grt.odb $(SCRIPTS)/gcell_usage.tcl
 	mkdir -p $(RECORDS)
 	USAGE_DB=$< USAGE_DEF=$(RECORDS)/appledore_lsu_5_1_grt.def USAGE_FILE=$(RECORDS)/appledore_lsu_gcells.txt \
-	  $(OPENROAD_EXE) -exit $(SCRIPTS)/gcell_usage.tcl > $(RECORDS)/gcell_usage.log 2>&1
+	  $(OPENROAD_EXE) -exit -threads $(RECORD_THREADS) $(SCRIPTS)/gcell_usage.tcl > $(RECORDS)/gcell_usage.log 2>&1
 
 # $(call picture,NAME,LEVEL,DEF,VIEW,WIDTH,SETTINGS): doc/images/NAME.png, with further settings of
 # the view as variable assignments

@@ -450,6 +450,9 @@ package lsu_model_pkg;
     logic [31:0] compare_value [PARTITIONS][LANES];
     bit compare_known [PARTITIONS][LANES];
 
+    // Lanes carried by one pass, 32 or 16, as the block was built
+    int lanes_per_pass;
+
     // Configuration state in program order
     bit count_enable;
     logic [2:0] status;
@@ -491,6 +494,7 @@ package lsu_model_pkg;
 
     function new();
       memory = new();
+      lanes_per_pass = LANES;
       for (int partition = 0; partition < PARTITIONS; partition++) begin
         for (int lane = 0; lane < LANES; lane++) begin
           compare_value[partition][lane] = '0;
@@ -533,14 +537,41 @@ package lsu_model_pkg;
       confirmed_seq = next_seq - 1;
     endfunction
 
+    // Lane groups, each with a conflict loop of its own
+    function int lane_group(int lane);
+      return lane / lanes_per_pass;
+    endfunction
+
+    function logic [31:0] group_lanes(int group);
+      logic [31:0] lanes = '0;
+      for (int lane = 0; lane < LANES; lane++) lanes[lane] = lane_group(lane) == group;
+      return lanes;
+    endfunction
+
+    function int groups_used(logic [31:0] mask);
+      int count = 0;
+      for (int group = 0; group < LANES / lanes_per_pass; group++) begin
+        if ((mask & group_lanes(group)) != 0) count++;
+      end
+      return count;
+    endfunction
+
+    function int group_passes(lsu_request request, bit per_lane);
+      int count = 0;
+      for (int group = 0; group < LANES / lanes_per_pass; group++) begin
+        count += shared_passes(request, per_lane, group_lanes(group));
+      end
+      return count;
+    endfunction
+
     // Shared pass counts: distinct words per bank, or lanes per bank for atomics
-    static function int shared_passes(lsu_request request, bit per_lane);
+    static function int shared_passes(lsu_request request, bit per_lane, logic [31:0] lanes = '1);
       int most = 0;
       for (int bank = 0; bank < BANKS; bank++) begin
         int rows [$];
         int count = 0;
         for (int lane = 0; lane < LANES; lane++) begin
-          if (request.mask[lane] && bank_of(request.address[lane]) == bank) begin
+          if (request.mask[lane] && lanes[lane] && bank_of(request.address[lane]) == bank) begin
             int row = row_of(request.address[lane]);
             bit seen = 0;
             foreach (rows[index]) begin
@@ -555,15 +586,18 @@ package lsu_model_pkg;
       return most;
     endfunction
 
-    // Line groups in issue order: the lowest pending lane leads, its line's lanes follow
-    static function void line_groups(lsu_request request, ref logic [31:0] groups [$]);
+    // Line groups in issue order: the lowest pending lane leads, its line's lanes follow. A store
+    // takes one lane group after the other, a load its whole mask at once.
+    function void line_groups(lsu_request request, ref logic [31:0] groups [$]);
       logic [31:0] left = request.mask;
       groups.delete();
       while (left != 0) begin
         int leader = lowest_lane(left);
         logic [31:0] group = '0;
+        logic [31:0] lanes = left;
+        if (request.op == OP_STORE_GLOBAL) lanes &= group_lanes(lane_group(leader));
         for (int lane = 0; lane < LANES; lane++) begin
-          if (left[lane] && request.address[lane][39:7] == request.address[leader][39:7]) group[lane] = 1;
+          if (lanes[lane] && request.address[lane][39:7] == request.address[leader][39:7]) group[lane] = 1;
         end
         groups.push_back(group);
         left &= ~group;
@@ -634,6 +668,15 @@ package lsu_model_pkg;
           end
         end
       end
+
+      // Bytes that a higher lane of a later lane group writes again go out with that group's request
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (expected.store && request.mask[lane] && lane_group(lane) > lane_group(leader)
+            && request.address[lane][39:7] == expected.line) begin
+          logic [4:0] slot = request.address[lane][6:2];
+          expected.byte_enable[4*slot +: 4] &= ~access_bytes(request.size, request.address[lane][1:0]);
+        end
+      end
       return expected;
     endfunction
 
@@ -671,14 +714,15 @@ package lsu_model_pkg;
       case (request.op)
         OP_STORE_SHARED: begin
           if (request.mask != 0) begin
-            int count = shared_passes(request, 0);
+            int count = group_passes(request, 0);
+            int groups = groups_used(request.mask);
             add_count(passes, count, count);
-            add_count(conflict_passes, count - 1, count - 1);
+            add_count(conflict_passes, count - groups, count - groups);
             store_shared(request, 0);
           end
         end
         OP_CAS_OPERAND: begin
-          if (request.mask != 0) add_count(passes, 0, 1);
+          if (request.mask != 0) add_count(passes, 0, groups_used(request.mask));
           for (int lane = 0; lane < LANES; lane++) begin
             if (request.mask[lane]) begin
               int partition = partition_of(request.address[lane]);
@@ -708,12 +752,17 @@ package lsu_model_pkg;
       endcase
     endfunction
 
-    // Merge the lanes of a shared store per word, highest lane last so that it wins
+    // Each lane group writes in a pass of its own, so a reset may fall between them
     function void store_shared(lsu_request request, bit uncertain);
+      for (int group = 0; group < LANES / lanes_per_pass; group++) store_group(request, group, uncertain);
+    endfunction
+
+    // Merge the lanes of a shared store per word, highest lane last so that it wins
+    function void store_group(lsu_request request, int group, bit uncertain);
       logic [31:0] merged_value [int];
       logic [3:0] merged_bytes [int];
       for (int lane = 0; lane < LANES; lane++) begin
-        if (request.mask[lane]) begin
+        if (request.mask[lane] && lane_group(lane) == group) begin
           int word = word_index(request.address[lane]);
           logic [3:0] bytes = access_bytes(request.size, request.address[lane][1:0]);
           logic [31:0] value = placed_data(request.size, request.data[lane]);
@@ -725,6 +774,14 @@ package lsu_model_pkg;
             if (bytes[b]) merged_value[word][8*b +: 8] = value[8*b +: 8];
           end
           merged_bytes[word] |= bytes;
+        end
+      end
+
+      // A later lane group's higher lanes win these bytes, and the matrix drops them from this pass
+      for (int lane = 0; lane < LANES; lane++) begin
+        int word = word_index(request.address[lane]);
+        if (request.mask[lane] && lane_group(lane) > group && merged_bytes.exists(word)) begin
+          merged_bytes[word] &= ~access_bytes(request.size, request.address[lane][1:0]);
         end
       end
       foreach (merged_value[word]) begin
@@ -822,11 +879,12 @@ package lsu_model_pkg;
       if (request.op == OP_CONFIG_READ || is_global_load(request.op) || request.mask == 0) begin
         // Config reads and empty-mask requests occupy no SRAM pass
       end else begin
-        int count = shared_passes(request, is_atomic(request.op));
-        int distinct = shared_passes(request, 0);
+        int count = group_passes(request, is_atomic(request.op));
+        int distinct = group_passes(request, 0);
+        int groups = groups_used(request.mask);
         add_count(passes, count, count);
-        if (is_atomic(request.op)) add_count(conflict_passes, distinct - 1, count - 1);
-        else add_count(conflict_passes, count - 1, count - 1);
+        if (is_atomic(request.op)) add_count(conflict_passes, distinct - groups, count - groups);
+        else add_count(conflict_passes, count - groups, count - groups);
       end
       if (request.mask == 0 && request.op != OP_CONFIG_READ) add_count(passes, 0, 1);
       if (request.op == OP_ATOMIC_CAS && request.pairing_broken) status[STATUS_CAS_ORDER] = 1;
@@ -1012,10 +1070,10 @@ package lsu_model_pkg;
           line_beat_origin.delete(index);
           beats_checked++;
           if (count_enable && now - control_write_edge > 64 && !control_write_pending()) begin
-            passes.low++;
-            passes.high++;
+            passes.low += groups_used(expected.mask);
+            passes.high += groups_used(expected.mask);
           end else if (count_enable || control_write_pending() || now - control_write_edge <= 64) begin
-            passes.high++;
+            passes.high += groups_used(expected.mask);
           end
           confirm_before(origin.seq);
           return 1;

@@ -101,6 +101,7 @@ module appledore_lsu_tb;
   int         driver_gap_percent = 0;
   int         seed = 1;
   string      test_name = "workload";
+  int         lanes_per_pass = 32;
 
   wire register_file_credit;
   logic forced_credit = 0;
@@ -483,6 +484,7 @@ module appledore_lsu_tb;
   int     latency_samples = 0;
   int     worst_return_wait = 0;
   int     return_wait_limit = 0;
+  int     stream_wait = 0;
   bit     pairing_valid = 0;
   logic [4:0] pairing_op = '0;
   logic [5:0] pairing_warp = '0;
@@ -629,9 +631,9 @@ module appledore_lsu_tb;
       report(problem);
     end else if (request != null) begin
       int latency = int'(beat_edge - request.accept_edge);
-      if (request.latency_limit > 0 && latency > request.latency_limit) begin
+      if (request.latency_limit > 0 && latency > request.latency_limit + stream_wait) begin
         report($sformatf("%s took %0d cycles from its handshake to wb_valid, limit %0d", request.describe(),
-                         latency, request.latency_limit));
+                         latency, request.latency_limit + stream_wait));
       end
       if (request.measured) begin
         latency_samples++;
@@ -862,9 +864,13 @@ module appledore_lsu_tb;
       drain();
     end
 
+    // At 16 lanes a pass every access takes two passes and the block accepts one every two cycles, so
+    // a load in a stream also waits for the two passes of the access ahead of it
+    if (lanes_per_pass < LANES) stream_wait = 2;
+
     // Loads, one a cycle
     for (int index = 0; index < 384; index++) list.push_back(stimulus.conflict_free_load(rows));
-    run_stream(list, 1, load_rate);
+    run_stream(list, lanes_per_pass == LANES, load_rate);
     drain();
 
     // Loads and full-word stores, one a cycle
@@ -878,8 +884,9 @@ module appledore_lsu_tb;
         list.push_back(stimulus.conflict_free_load(rows));
       end
     end
-    run_stream(list, 1, mix_rate);
+    run_stream(list, lanes_per_pass == LANES, mix_rate);
     drain();
+    stream_wait = 0;
     $display("FIGURE warp_accesses_per_cycle %0.3f", load_rate < mix_rate ? load_rate : mix_rate);
 
     // Coalesced global loads, one line each
@@ -1682,6 +1689,16 @@ module appledore_lsu_tb;
       lsu_request early_load = stimulus.new_request(OP_LOAD_SHARED, SIZE_WORD, '1);
       int base;
       stimulus.place_conflict_free(store, rows);
+
+      // At 16 lanes a pass both lane groups store bytes into the same eight words, in passes of their own
+      // that a reset can split. The first group's byte 0 gives way to the second group's.
+      if (lanes_per_pass < LANES && store.op == OP_STORE_SHARED) begin
+        int offsets [4] = '{0, 1, 0, 2};
+        store.size = SIZE_BYTE;
+        for (int lane = 0; lane < LANES; lane++) begin
+          store.address[lane] = {store.address[lane % 8][39:2], 2'(offsets[lane / 8])};
+        end
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         load.address[lane] = store.address[lane];
         early_load.address[lane] = store.address[lane];
@@ -1753,6 +1770,10 @@ module appledore_lsu_tb;
     // of loads keeps a return waiting for as long as the stream lasts.
     return_wait_limit = 16;
 
+    // At 16 lanes a pass a load also waits for the two passes of the load ahead of it, and for the
+    // second pass of a line return, which keeps the slot so that the return's beat is not split
+    if (lanes_per_pass < LANES) stream_wait = 3;
+
     repeat (3) begin
       int base;
       l1_hold = 1;
@@ -1786,6 +1807,7 @@ module appledore_lsu_tb;
     for (int index = 0; index < 100; index++) send(stimulus.conflict_free_load(rows));
     drain();
     return_wait_limit = 0;
+    stream_wait = 0;
     sync();
   endtask
 
@@ -1835,6 +1857,9 @@ module appledore_lsu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes_per_pass=%d", lanes_per_pass));
+    if (lanes_per_pass != 16 && lanes_per_pass != 32) report($sformatf("%0d lanes a pass", lanes_per_pass));
+    model.lanes_per_pass = lanes_per_pass;
     stimulus.reseed(seed);
     driver_random.reseed(seed + 1000);
 

@@ -74,8 +74,7 @@ number in the run table. Where nothing covers a row yet, it says so.
      - moderate
      - The compare register has 32 lanes at both settings and is written by lane number.
      - ``make lanes16``, which builds the design with ``LANES_PER_PASS`` set to 16 and runs the
-       compare-and-swap case, ``test=atomics`` and ``test=conflicts``. It is outside the signed-off
-       bench.
+       compare-and-swap case and every bench run. It is outside the signed-off bench.
    * - R8
      - Counted from the clock pin, the writeback output missed its budget by about 240 ps and input
        hold missed by about 220 ps, with port registers about 600 ps down the tree.

@@ -29,6 +29,8 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
   lappend boxes -blackbox $module
 }
 read_rtl -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(SYNTH_SOURCES)
+# Constraints that count from a built clock tree give synthesis a figure of its own
+set ::synthesis 1
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -effort high -stages $out/stages

@@ -51,8 +51,17 @@ set_load 4 [all_outputs]
 # leaves 260 ps after that pin, balanced to ours.
 #
 # Inputs come from the top's broadcast register: 260 ps of clock, about 60 ps of clock-to-output
-# and about 300 ps of wire across the spine give 620 ps. At the earliest, that register is
-# clocked 30 ps before the top's mean and 5% early, about 220 ps, and we round down to 200 ps.
+# and about 300 ps of wire across the spine give 620 ps.
+#
+# At the earliest, the top's tree clocks its broadcast registers at the same depth as our own
+# leaves, because it delays the top's leaves to meet the latency of our timing view. Flat timing
+# of the routed block at the fast corner (run 17) has the earliest broadcast register at 234.6 ps
+# from the block's clock pin and our latest register leaf at 234.1 ps, and data reaches our pins
+# 35.7 ps of clock-to-output and at least 12 ps of wire later. A fixed delay from our clock pin
+# cannot follow that at both corners: the tree takes about 140 ps at the fast corner and 210 ps
+# at the slow one, so a figure safe at the fast corner bought about 1,600 hold buffers for the
+# slow one. The minimum delay therefore counts from the clock at one of our own register leaves
+# on the ungated tree, and is 20 ps, a little over half the fast clock-to-output.
 #
 # Outputs feed the top's merge logic, about 200 ps of wire and 200 ps of logic, then a register
 # with its setup time and 30 ps of uncertainty, which is 450 ps. That register is clocked as late
@@ -67,6 +76,12 @@ set outputs [get_ports {rsp_* scan_out*}]
 # both over the spine like a pass bit. scan_in and scan_out join a neighbour's chain through the
 # top, so they take the same delays; in shift mode the 10 ns clock leaves their setup far slack.
 set_input_delay -max 620 -clock clk $inputs
-set_input_delay -min 200 -clock clk $inputs
+if {[info exists ::synthesis]} {
+  # Synthesis has no clock tree to count from, so it keeps a fixed figure from our clock pin.
+  set_input_delay -min 200 -clock clk $inputs
+} else {
+  set reference_leaf [get_pins {g_bank[0].u_bank.leader_q[0]$_DFF_P_/CLK}]
+  set_input_delay -min 20 -clock clk -reference_pin $reference_leaf $inputs
+}
 set_output_delay -max 450 -clock clk $outputs
 set_output_delay -min 0 -clock clk $outputs

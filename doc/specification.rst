@@ -632,6 +632,20 @@ leaves). For the broadcast register feeding a pass register, this leaves the who
 setup, uncertainty and the OCV on the clock path that the two registers do not share. Once the tree
 is built the arrivals are taken from it. Flat timing across both levels is the judge.
 
+The partition's minimum input delay is the one figure that counts from a register leaf instead of
+the clock pin. The top's tree delays its broadcast registers to meet the latency of the
+partition's timing view, so they are clocked with the partition's own leaves at every corner,
+while the tree from the partition's pin to those leaves takes about 140 ps at the fast corner and
+210 ps at the slow one. A fixed figure from the pin must hold at the fast corner and is then
+about 70 ps short at the slow one, where it bought about 1,600 hold buffers in each partition.
+In flat timing at the fast corner (run 17), the earliest broadcast register is clocked 234.6 ps
+after the block's clock pin and the latest of the partition's ungated leaves 234.1 ps after it,
+and data reaches the partition's pins at least 35.7 ps of clock-to-output and 12 ps of wire
+later. The constraint therefore counts from the clock at one ungated leaf (``leader_q[0]`` of
+bank 0) and takes 20 ps, a little over half of that clock-to-output. Synthesis has no tree to
+count from and keeps the fixed 200 ps. Flat timing of run 19 reads +83.9 ps of hold into the
+partitions at the fast corner in both modes.
+
 
 Derivations
 ===========

@@ -34,7 +34,7 @@ bank_partition_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 bank_partition_FLOORPLAN_SCRIPTS := $(SCRIPTS)/cell_choice.tcl $(SCRIPTS)/partition_pins.tcl $(SCRIPTS)/partition_macros.tcl \
                                     $(SCRIPTS)/partition_grid.tcl $(SCRIPTS)/scan_swap.tcl
 bank_partition_PLACE_SCRIPTS := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/placement_timing.tcl
-bank_partition_CTS_SCRIPTS := $(SCRIPTS)/clock_tree_prepare.tcl $(SCRIPTS)/clock_tree_timing.tcl
+bank_partition_CTS_SCRIPTS := $(SCRIPTS)/clock_tree_prepare.tcl $(SCRIPTS)/clock_tree_timing.tcl $(SCRIPTS)/scan_reorder.tcl
 bank_partition_ROUTE_SCRIPTS :=
 bank_partition_FILL_SCRIPTS :=
 bank_partition_FINAL_SCRIPTS :=
@@ -51,7 +51,7 @@ appledore_lsu_FLOORPLAN_SCRIPTS := $(SCRIPTS)/cell_choice.tcl $(SCRIPTS)/top_pin
                                    $(SCRIPTS)/top_grid.tcl $(SCRIPTS)/scan_swap.tcl \
                                    $(BUILD_DIR)/bank_partition/views/bank_partition_fast.lib
 appledore_lsu_PLACE_SCRIPTS := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/placement_timing.tcl
-appledore_lsu_CTS_SCRIPTS := $(SCRIPTS)/clock_tree_prepare.tcl $(SCRIPTS)/clock_tree_timing.tcl
+appledore_lsu_CTS_SCRIPTS := $(SCRIPTS)/clock_tree_prepare.tcl $(SCRIPTS)/clock_tree_timing.tcl $(SCRIPTS)/scan_reorder.tcl
 appledore_lsu_ROUTE_SCRIPTS :=
 appledore_lsu_FILL_SCRIPTS := $(ROUTED_REPAIR_TCL)
 appledore_lsu_FINAL_SCRIPTS := $(SCRIPTS)/top_final_rc.tcl

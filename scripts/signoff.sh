@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 # The top's run needs more memory a core
-TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-4}
+TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-7}
 mkdir -p "$BUILD/signoff"
 passed=0
 failed=0
@@ -30,8 +30,8 @@ step() {
 }
 
 step layout make BUILD="$BUILD" handoff
-step bank_partition signoff run signoff/bank_partition.toml -j "$SIGNOFF_JOBS" -D build="$BUILD" --out "$BUILD/signoff/bank_partition"
-step appledore_lsu signoff run signoff/appledore_lsu.toml -j "$TOP_SIGNOFF_JOBS" -D build="$BUILD" --out "$BUILD/signoff/appledore_lsu"
+step bank_partition signoff run signoff/bank_partition.toml -j "$SIGNOFF_JOBS" -D build="$BUILD" --record --out "$BUILD/signoff/bank_partition"
+step appledore_lsu signoff run signoff/appledore_lsu.toml -j "$TOP_SIGNOFF_JOBS" -D build="$BUILD" --record --out "$BUILD/signoff/appledore_lsu"
 step flat-timing make BUILD="$BUILD" flat-timing
 step equivalence make BUILD="$BUILD" bank_partition-equivalence appledore_lsu-equivalence
 step scan-shift make BUILD="$BUILD" scan-shift

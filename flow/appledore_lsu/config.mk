@@ -78,13 +78,9 @@ export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
-# Routed wires came out longer than repair's estimates, and ten repair buffers ended up to 13%
-# over the 320 ps slew limit with a margin of 20%, so repair aims 40% inside it.
-export SLEW_MARGIN = 40
-
-# Setup repair after the tree took the port buffer of l1req_ready out again, after the placement
-# step had put it back, so repair keeps every buffer.
-export SKIP_BUFFER_REMOVAL = 1
+# Repair aims 20% inside the 320 ps slew limit. Routed wires come out longer than its estimates,
+# and the routed repair before fillers takes the few nets that end over the limit.
+export SLEW_MARGIN = 20
 
 # Routed repair
 # A few long nets in the spine came out of detailed routing over the slew limit at the slow

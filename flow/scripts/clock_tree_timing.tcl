@@ -206,6 +206,8 @@ if {[llength $spread]} {
 }
 detailed_placement
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Timing repair
 # The port delays count from the tree's mean arrival at the registers, which exists only now, so
 # the constraints are read again before repair.

@@ -15,3 +15,5 @@ ASAP7 at 1.05 GHz as a top level with four bank partitions.
   them
 - `Protocol models <protocol_models.rst>`_: the two Murphi models of the L1 protocol and the issue
   pipeline, what they leave out, and their results
+- `ECO layout <eco_layout.rst>`_: the patch file of a functional ECO, the layout step that lays it
+  into the routed top, its checks and the trial patches

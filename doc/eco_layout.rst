@@ -79,7 +79,7 @@ Running
 
 ``flow/eco_layout.mk`` holds the rules and works with the variables of ``flow/flow.mk``::
 
-    make -f flow/flow.mk -f flow/eco_layout.mk eco-layout ECO_PATCH=tests/eco_scan_flop.json
+    make -f flow/flow.mk -f flow/eco_layout.mk eco-layout ECO_PATCH=tests/cases/eco_scan_flop.json
 
 =====================  =================================================  ==========================
 Variable               Meaning                                            Default

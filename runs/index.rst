@@ -238,3 +238,15 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 54,411 / 160,027
      -
      - `The partition judged again, the top's records <018_records.rst>`_
+   * - 19
+     - both
+     - 6953a83
+     - routed (flow); flat timing
+     - \+13.6 / +25.4
+     - 0
+     - \+4.3 / +11.3
+     - 0
+     - 0
+     - 52,809 / 140,362
+     - 12,652 / 118,365
+     - `Buffers and hold cells cut at cause <019_buffers_and_hold_at_cause.rst>`_

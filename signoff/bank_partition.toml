@@ -10,10 +10,13 @@ synth = "$build/bank_partition/synth/bank_partition.v"
 def = "$build/bank_partition/final/bank_partition.def"
 gds = "$build/bank_partition/final/bank_partition.gds"
 
-# Boundary delays come from the planned flat clock arrivals, counted from this block's clock pin
+# Boundary delays come from the planned flat clock arrivals, counted from this block's clock pin.
+# The constraints count the minimum input delay from an ungated register leaf, 20 ps after it,
+# which at the slow corner is 247 ps after the pin; in flat timing at that corner (run 17) pass
+# data first reaches the pins 315 ps after it.
 [[timing.port]]
 name = "*"
-input_ns = [0.2, 0.62]
+input_ns = [0.25, 0.62]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

@@ -48,17 +48,21 @@ EQUIVALENCE_LEVELS := bank_partition appledore_lsu
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_BUDGET ?= 1800
 
-# $(call equivalence,LEVEL,NETLIST,FOLDER): proves NETLIST equal to the RTL of LEVEL in FOLDER.
-define equivalence
-	mkdir -p $(3)
-	EQUIVALENCE_TOP=$(1) EQUIVALENCE_SOURCES="$($(1)_SOURCES)" \
-	EQUIVALENCE_LIBS="$(slow_LIBS) $($(1)_MACRO_LIBS)" EQUIVALENCE_BLACKBOXES="$($(1)_BLACKBOXES)" \
-	EQUIVALENCE_SDC=$(PROJECT_DIR)/constraints/$(1).sdc EQUIVALENCE_NETLIST=$(2) \
-	EQUIVALENCE_STAGES=$(BUILD_DIR)/$(1)/synth/stages \
+# $(call equivalence_of,TOP,SOURCES,LIBRARIES,BLACKBOXES,NETLIST,STAGES,FOLDER): proves NETLIST
+# equal to the RTL in SOURCES in FOLDER, with the stages of the synthesis of those sources as hints.
+define equivalence_of
+	mkdir -p $(7)
+	EQUIVALENCE_TOP=$(1) EQUIVALENCE_SOURCES="$(2)" \
+	EQUIVALENCE_LIBS="$(3)" EQUIVALENCE_BLACKBOXES="$(4)" \
+	EQUIVALENCE_SDC=$(PROJECT_DIR)/constraints/$(1).sdc EQUIVALENCE_NETLIST=$(5) \
+	EQUIVALENCE_STAGES=$(6) \
 	EQUIVALENCE_SCAN_OUTPUTS=scan_out EQUIVALENCE_BOX_SCAN_INPUTS=scan_in EQUIVALENCE_CONSTANTS=scan_en=0 \
-	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) EQUIVALENCE_DIR=$(3) \
+	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET) EQUIVALENCE_DIR=$(7) \
 	  bash $(TOOLS_DIR)/equivalence.sh
 endef
+
+# $(call equivalence,LEVEL,NETLIST,FOLDER): proves NETLIST equal to the RTL of LEVEL in FOLDER.
+equivalence = $(call equivalence_of,$(1),$($(1)_SOURCES),$(slow_LIBS) $($(1)_MACRO_LIBS),$($(1)_BLACKBOXES),$(2),$(BUILD_DIR)/$(1)/synth/stages,$(3))
 
 define equivalence_rules
 .PHONY: $(1)-equivalence

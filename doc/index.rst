@@ -13,5 +13,7 @@ ASAP7 at 1.05 GHz as a top level with four bank partitions.
   and the register file must do
 - `Design review <design_review.rst>`_: the review findings, their fixes and the tests that cover
   them
+- `Functional ECOs <eco.rst>`_: the step that patches the routed top for an RTL change, its make
+  targets, the patch file for the layout script and its results
 - `Protocol models <protocol_models.rst>`_: the two Murphi models of the L1 protocol and the issue
   pipeline, what they leave out, and their results

@@ -100,7 +100,7 @@ synthesis, chosen by the longest common name.
 The step then applies its own patch file to a fresh copy of the routed netlist and compares that
 with the new synthesis on vectors of yet another seed. Any difference stops it. With ``--check
 PATCH`` it runs only this comparison, on a patch file from elsewhere. On ECO 1's patch with its
-point taken out, this comparison found 524 and 277 differing endpoints on two of three seeds.
+point taken out, it exits 1, with 62, 524 and 277 differing endpoints on three seeds.
 
 The same inputs give the same patch. Both changes together, run again under another hash seed of
 Python, gave an identical patch file.

@@ -67,9 +67,9 @@ Each point of the patch is found as follows.
 
 1. Every net in the logic cone of the changed endpoints whose old function the new synthesis
    lacks is flipped in turn. When no such net explains all changed endpoints, the other nets of
-   the cone and each of their load pins are flipped too. On each vector the flip
-   either mends every endpoint behind it (the new function must differ from the old there), spoils
-   one (it must not), or changes nothing (either is fine).
+   the cone and each of their load pins are flipped too. On each vector the flip either mends
+   every endpoint behind it (the new function must differ from the old there), spoils one (it
+   must not), or changes nothing (either is fine).
 2. A net of the new synthesis that agrees with this on every vector that counts makes a pair. So
    does one gate (AND, OR or XOR, with the new net inverted or not) of the old net and a net of the
    new synthesis. The gate form is needed where both netlists merge a select into many terms in
@@ -109,9 +109,10 @@ Python, gave an identical patch file.
 The patch file
 ==============
 
-``patch.json`` holds the edits in the order the layout script should make them. Names are those of
-the routed database, bus pins of a macro are written ``pin[bit]``, and each pin move names the net
-it leaves, so the script can refuse a database that has changed.
+``patch.json`` holds the edits below. The layout script adds the nets, the cells and the new
+registers first, then moves the pins, and removes cells and nets last. Names are those of the
+routed database, bus pins of a macro are written ``pin[bit]``, and each pin move names the net it
+leaves, so the script can refuse a database that has changed.
 
 =====================  ==============================================================================
 Key                    Content
@@ -142,10 +143,10 @@ Results
 =======
 
 These results were obtained on the routed top of run 17, whose netlist holds 160,295 cells
-besides the physical-only ones, with stand-in RTL changes written to the plan of each ECO: the credit check passes
-operations that reserve no beat and needs ``credit_q >= 3`` at every reservation, and bit 0 of
-``CONTROL`` becomes the flop ``load_sector``, read back at bit 0, which sends ``touched_sectors`` for
-line loads too. The patches that the ECOs will use may differ, so these figures show the step, not
+besides the physical-only ones, with stand-in RTL changes written to the plan of each ECO. The
+credit check passes operations that reserve no beat and needs ``credit_q >= 3`` at every
+reservation, and bit 0 of ``CONTROL`` becomes the flop ``load_sector``, read back at bit 0, which
+sends ``touched_sectors`` for line loads too. The patches that the ECOs will use may differ, so these figures show the step, not
 the final ECOs. Each synthesis took 44 s.
 
 .. list-table::
@@ -177,11 +178,11 @@ the final ECOs. Each synthesis took 44 s.
      - not equivalent, exit 1 (159 s)
 
 ECO 1 is one point: the three loads of the net that carries the old credit check take the new
-check, six cells. With both changes the same point takes eleven cells, because the
-second synthesis built the check differently. The sector select takes five points of 0 to 30 cells
-each, since both netlists fold ``global_store`` (and, in the new one, ``load_sector``) into the
+check, six cells. With both changes the same point takes eleven cells, because the second
+synthesis built the check differently. The sector select takes five points of 0 to 30 cells each
+(69 in all), since both netlists fold ``global_store`` (and, in the new one, ``load_sector``) into the
 per-lane terms of each sector's OR tree, and no single net carries the old select. The read-back
-of bit 0 and the new register's own input take the rest. In the wrong netlists the first point
+of bit 0 (3 cells) and the new register's own input (5 cells) take the rest. In the wrong netlists the first point
 keeps its old function, and the proof finds the difference at ``u_partition_0.pass_valid``.
 
 Two failures on the way are worth knowing. A first version that used uniform vectors alone passed

@@ -79,23 +79,53 @@ assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
      - 572 ps
 
 Because the budgets count from that arrival and not from the clock pin, the neighbours must time
-their side against it. The arrival is published here once the clock tree is built.
+their side against it. The constraints take one mean over all of the top's registers, and the
+sign-off holds every port register within 30 ps of it. On the routed top of run 20 it is:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Mean arrival at the port registers
+   * - Mean clock arrival from the ``clk`` pin
      - SS, 0.63 V, 100 C
      - FF
-   * - request and writeback registers
-     - to be measured
-     - to be measured
-   * - L1 request and response registers
-     - to be measured
-     - to be measured
+   * - all port budgets
+     - 395.9 ps
+     - 251.0 ps
 
-Every port register lies within 30 ps of its port's mean arrival.
+
+
+Scan
+====
+
+Scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 100 MHz with
+``scan_en`` at 1. Each chain runs through 3,083 or 3,084 of the top's own flops and then through
+one chain of each partition in turn (653 flops each), 5,695 or 5,696 flops in all. A lockup latch,
+open while the clock is low, sits ahead of each partition's scan input. Every flop's scan input
+takes the inverted output of the flop before it, so a chain inverts at each stage; the test
+program must follow the netlist's order and polarity.
+
+
+Power
+=====
+
+The block is fed on M9 by supply bumps, one 16 um bump every 50 um on each rail's M9 straps,
+which the static drop analysis takes as its feed points. Its 3% static drop is shared out as at
+most 2% in the top and 1% in each partition; the chip's drop up to the bumps is not part of it.
+
+
+Timing views and revisions
+==========================
+
+Hand-off gives a Liberty view of the top at the slow, fast and typical corners, each written in a
+session of its own from the routed top with its parasitics, and from a constraint set without
+driving cells, so that the clock port's driver is not counted into every arc. Two revisions are
+delivered. The base revision is the one these notes describe. The ECO revision adds two changes
+on the same pins: every operation that reserves a writeback beat waits until at least three
+credits are available (stores need none), so that it works with a register file that has two
+fewer buffer entries, and bit 0 of ``CONTROL`` (``LOAD_SECTOR``), cleared by reset, makes line
+loads carry the touched sectors in ``l1req_sector``. The ECO revision's own integration notes give
+the register file's and the L1's rules in full.
 
 
 Reset and start-up

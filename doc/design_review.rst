@@ -145,3 +145,36 @@ which found five more cases.
      - Every load and atomic with an empty mask returns one beat with ``wb_mask`` zero and reserves
        one credit. A configuration read ignores the mask and always returns its beat.
      - ``test=credits``
+
+The plan of the two ECOs was reviewed in the same way against the ECO readiness section of the
+specification, the interface, the issue stage, the configuration registers, the request queue
+and the bench. The planned logic held in every case worked through, and two faults were found in
+how the ECOs would be verified.
+
+.. list-table:: Review of the ECO plan
+   :header-rows: 1
+   :widths: 5 35 38 22
+
+   * - Id
+     - Failing case
+     - Settlement
+     - Covered by
+   * - E1
+     - The base bench and model fail on the ECO revision. With the first ECO a global store issues
+       at no credit, which the base bench calls an error, and its cases at one and two credits
+       wait for ever. With the second, ``CONTROL`` reads back 3 where 2 is expected and a load
+       carries its touched sectors.
+     - Each ECO's patch in ``eco/`` carries the changed interface rows, the reference model's new
+       rules and the bench cases that change. The base bench stays as it is for the base revision.
+     - every run of the bench on the RTL of the first ECO and of both (``scripts/run_eco_bench.sh``),
+       and the bench, gate-level simulation, coverage and mutants of the ECO revision's sign-off
+   * - E2
+     - With a register-file model that has as many entries as credits, an RTL that checks the
+       three-credit rule only at an instruction's first reservation lets a 32-line global load
+       issue lines at three, two and one credits, and every planned check still passes.
+     - The register-file model of the ECO revision grants two credits more than its entries and
+       fails when a beat finds no free entry. Results are held in flight at three credits:
+       back-to-back shared loads, a multi-pass atomic, and a 32-line global load with the L1 held.
+     - ``test=credits`` of the ECO revision, which the mutant
+       ``tests/cases/eco1_first_reservation_mutant.patch`` is seen to fail
+       (``scripts/run_eco_bench.sh``)

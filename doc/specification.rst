@@ -646,6 +646,13 @@ bank 0) and takes 20 ps, a little over half of that clock-to-output. Synthesis h
 count from and keeps the fixed 200 ps. Flat timing of run 19 reads +83.9 ps of hold into the
 partitions at the fast corner in both modes.
 
+The layout tool applies that reference to the minimum delay alone. The sign-off's timer applies it
+to the maximum delay of the same inputs as well, and so times them 620 ps after the leaf rather
+than after the pin, about 245 ps later at the slow corner. Sign-off is therefore the stricter of
+the two, and the partition meets it (run 20). Stating the maximum from the same leaf (360 ps, the
+clock-to-output and wire of the plan) would make both tools read one figure; it changes the
+layout after the tree and waits for the next rebuild.
+
 
 Derivations
 ===========

@@ -69,8 +69,8 @@ def main():
     moved = sorted(name for name in kept if base[name][1:] != eco[name][1:])
 
     # Against the patch
-    new = {bare(cell["name"]) for cell in patch.get("cells", []) + patch.get("flops", [])}
-    gone = {bare(name) for name in patch.get("remove", [])}
+    new = {bare(cell["name"]) for cell in patch.get("cells_to_add", []) + patch.get("new_flops", [])}
+    gone = {bare(name) for name in patch.get("cells_to_remove", [])}
     for name in sorted(new - set(eco)):
         failures.append(f"patch cell {name} is missing")
     for name in sorted(gone & set(eco)):

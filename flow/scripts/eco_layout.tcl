@@ -1,4 +1,4 @@
-# Patch (JSON): {"nets": [NET], "cells": [{"name", "master", "pins": {PIN: NET}}], "moves": [{"instance", "pin", "old_net", "new_net"}], "remove": [CELL], "flops": [{"name", "master", "clock": REGISTER or GATE, "pins": {PIN: NET}}]}
+# Lays the logic step's patch file into a copy of the routed top (see the ECO document)
 
 set start [clock seconds]
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
@@ -74,12 +74,14 @@ json_skip $text position
 if {$position < [string length $text]} {
   utl::error FLW 964 "Patch: text after the patch at character $position."
 }
+# Edits, and what the logic step writes for the record
+set edits {nets_to_add cells_to_add new_flops pins_to_move cells_to_remove nets_to_remove}
 foreach key [dict keys $patch] {
-  if {$key ni {nets cells moves remove flops}} {
+  if {$key ni $edits && $key ni {design points size generated_by base_netlist revised_netlist}} {
     utl::error FLW 965 "Patch: unknown key '$key'."
   }
 }
-foreach key {nets cells moves remove flops} {
+foreach key $edits {
   if {![dict exists $patch $key]} {
     dict set patch $key {}
   }
@@ -104,6 +106,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+if {[dict exists $patch design] && [dict get $patch design] ne [$block getName]} {
+  utl::error FLW 984 "Patch: written for [dict get $patch design], not for [$block getName]."
+}
 note "patch $::env(ECO_PATCH)"
 note "base $::env(ECO_BASE)"
 
@@ -363,18 +368,31 @@ set touched {}
 # Patch
 global_route -start_incremental
 
-foreach name [dict get $patch nets] {
+foreach name [dict get $patch nets_to_add] {
   if {[find_named Net $name] ne "NULL"} {
     utl::error FLW 970 "Patch: net $name is there already."
   }
   lappend touched [[odb::dbNet_create $block [new_name $name]] getName]
 }
 
-# A new flop may stand under cells as well, with its data pins there.
+# A new flop's scan pins are stitched below, and its clock pin joins a leaf of the tree.
 set new_cells {}
 set created [dict create]
-set flop_names [lmap flop [dict get $patch flops] { dict get $flop name }]
-foreach cell [concat [dict get $patch cells] [dict get $patch flops]] {
+set flop_names {}
+foreach flop [dict get $patch new_flops] {
+  lappend flop_names [dict get $flop name]
+  if {[dict exists $flop scan pins]} {
+    foreach pin [dict get $flop scan pins] {
+      if {$pin ni {SE SI}} {
+        utl::error FLW 985 "Patch: [dict get $flop name] asks for scan pin $pin; only SE and SI are stitched."
+      }
+    }
+  }
+  if {[dict exists $flop scan stitch] && ![dict get $flop scan stitch]} {
+    utl::error FLW 986 "Patch: [dict get $flop name] is a flop off the scan chains, which the layout step does not make."
+  }
+}
+foreach cell [concat [dict get $patch cells_to_add] [dict get $patch new_flops]] {
   set name [dict get $cell name]
   if {[dict exists $created $name]} continue
   dict set created $name 1
@@ -400,7 +418,7 @@ foreach cell [concat [dict get $patch cells] [dict get $patch flops]] {
   lappend new_cells $inst
 }
 
-foreach move [dict get $patch moves] {
+foreach move [dict get $patch pins_to_move] {
   set inst [find_inst [dict get $move instance]]
   set term [find_pin $inst [dict get $move pin]]
   set old [find_net [dict get $move old_net]]
@@ -415,7 +433,7 @@ foreach move [dict get $patch moves] {
 
 # Removed cells
 # A removed scan flop leaves its chain: the first cell after it on the chain takes its SI net.
-foreach name [dict get $patch remove] {
+foreach name [dict get $patch cells_to_remove] {
   set inst [find_inst $name]
   if {[[$inst getMaster] isBlock] || ([clock_pin $inst] ne "NULL" && ![is_register $inst])} {
     utl::error FLW 974 "Patch: $name is a block, macro or clock cell, which an ECO leaves in place."
@@ -448,6 +466,15 @@ foreach name [dict get $patch remove] {
   }
   lappend touched {*}[nets_of [list $flop]]
   odb::dbInst_destroy $inst
+}
+
+# Nets that the patch leaves without any connection
+foreach name [dict get $patch nets_to_remove] {
+  set net [find_net $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]]} {
+    utl::error FLW 987 "Patch: net [$net getName] still has connections, though the patch removes it."
+  }
+  lappend touched [$net getName]
 }
 
 # Places of new cells
@@ -544,11 +571,12 @@ proc leaf_distance {net point} {
 }
 
 # New flops
-# Each joins the nearest leaf of its clock's tree that has the same polarity as the named
-# register, takes the scan enable of the nearest scan flop, and enters the shortest chain just
+# Each joins the nearest leaf of its clock's tree that has the same polarity as its sibling, the
+# register of the base that shares its clock source (the clock port or a clock gate) in the new
+# synthesis. It takes the scan enable of the nearest scan flop, and enters the shortest chain just
 # ahead of that chain's nearest flop, so that it inherits any hold buffers on that SI.
 set leaves [dict create]
-foreach flop [dict get $patch flops] {
+foreach flop [dict get $patch new_flops] {
   set inst [find_inst [dict get $flop name]]
   set point [dict get $places $inst]
   foreach pin {SI SE} {
@@ -560,7 +588,15 @@ foreach flop [dict get $patch flops] {
     utl::error FLW 977 "Patch: [$inst getName] has no clock pin or output."
   }
 
-  set reference [find_inst [dict get $flop clock]]
+  # A patch written by hand may name the clock gate instead of a sibling.
+  set source [dict get $flop clock]
+  if {[dict exists $source sibling]} {
+    set reference [find_inst [dict get $source sibling]]
+  } elseif {[dict exists $source revised_source kind] && [dict get $source revised_source kind] eq "clock gate"} {
+    set reference [find_inst [dict get $source revised_source name]]
+  } else {
+    utl::error FLW 988 "Patch: [$inst getName] names neither a sibling register nor a clock gate."
+  }
   set cell [lib_cell $reference]
   if {$cell ne "" && [get_property $cell is_clock_gate]} {
     set root [[lindex [signal_pins $reference OUTPUT] 0] getNet]
@@ -635,7 +671,8 @@ foreach flop [dict get $patch flops] {
   lappend touched [$scan_in getName] [[$scan_out getNet] getName]
   dict set chain_of [$inst getName] $chain
   lset chains $chain [dict replace [lindex $chains $chain] length [expr {$shortest + 1}]]
-  note "flop [$inst getName]: clock leaf [$leaf getName], scan enable [$enable getName],\
+  set hint [expr {[dict exists $source leaf_net] ? " (the sibling's is [dict get $source leaf_net])" : ""}]
+  note "flop [$inst getName]: clock leaf [$leaf getName]$hint, scan enable [$enable getName],\
     chain [dict get [lindex $chains $chain] source] ahead of [$follower getName]"
 }
 
@@ -707,6 +744,11 @@ foreach net [$block getNets] {
   }
 }
 
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
+
 global_route -start_incremental
 set margins {}
 if {[info exists ::env(SLEW_MARGIN)]} {
@@ -726,6 +768,25 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 set repaired [changes $patched]
 legalise [concat [dict get $repaired added] [dict get $repaired resized]]
+
+# Repair cells and nets take the ECO's prefix, so that no later step mistakes them for the base's.
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
+proc fresh_name {kind} {
+  while {1} {
+    set name "$::prefix$kind[incr ::counters($kind)]"
+    if {[$::block findInst $name] eq "NULL" && [$::block findNet $name] eq "NULL"} {
+      return $name
+    }
+  }
+}
+foreach name [dict get $repaired added] {
+  [$block findInst $name] rename [fresh_name repair_cell]
+}
+foreach net [$block getNets] {
+  if {![dict exists $nets_before [$net getName]]} {
+    $net rename [fresh_name repair_net]
+  }
+}
 set repaired [changes $patched]
 dict for {kind names} $repaired {
   note "repair: [llength $names] cells $kind"

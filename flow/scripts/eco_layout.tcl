@@ -714,7 +714,8 @@ global_route -end_incremental
 
 # Timing repair on the changed nets
 # Every other net and cell is held with dont_touch, so that the repair can only size the new
-# cells and the drivers of changed nets, and buffer the changed nets.
+# cells and buffer the changed nets. A cell of the start that changed its size would have to be
+# placed again, and the frozen placement allows no such move.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -725,12 +726,8 @@ foreach name [dict get $edited added] {
   dict set free_cells $name 1
 }
 foreach name $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  dict set free_nets $name 1
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict set free_cells [[$driver getInst] getName] 1
+  if {[$block findNet $name] ne "NULL"} {
+    dict set free_nets $name 1
   }
 }
 foreach inst [$block getInsts] {
@@ -760,8 +757,9 @@ if {[info exists ::env(CAP_MARGIN)]} {
 repair_design {*}$margins
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 foreach object [concat [$block getInsts] [$block getNets]] {
   $object setDoNotTouch 0
@@ -797,14 +795,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Cell budget
-set edited [changes $base]
-set changed [lsort -unique [concat {*}[dict values [dict remove $edited removed]]]]
-if {[llength $changed] > $::env(ECO_CELL_BUDGET)} {
-  utl::error FLW 982 "The ECO adds, resizes or moves [llength $changed] cells, over the budget of\
-    $::env(ECO_CELL_BUDGET)."
-}
-
 # Detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 foreach {variable option} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
@@ -816,6 +806,45 @@ foreach {variable option} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bot
 }
 detailed_route {*}$route_args
 
+# Threshold swaps on extracted wires
+# Sizing alone could not take back what the patch added to the late paths through it. A swap
+# keeps a cell's footprint, so that cells of the start on those paths may take SLVT without a
+# move, as the flow's placement repair allows. Their pins are not always drawn alike in each
+# threshold (OA211x2 R and L), so the nets of a swapped cell are routed again.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_worst_slack -max
+report_worst_slack -min
+set swapped [placement]
+global_route -start_incremental
+unset_dont_use [get_lib_cells *_SL]
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SWAP_MARGIN) -skip_last_gasp
+set_dont_use [get_lib_cells *_SL]
+
+# The repair pads hold where a swap took too much of it, and such a buffer needs a place and wires.
+set padded [dict get [changes $swapped] added]
+foreach name $padded {
+  set inst [$block findInst $name]
+  $inst rename [fresh_name repair_cell]
+  foreach term [concat [signal_pins $inst INPUT] [signal_pins $inst OUTPUT]] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![dict exists $nets_before [$net getName]] && ![string match $prefix* [$net getName]]} {
+      $net rename [fresh_name repair_net]
+    }
+  }
+}
+set padded [dict get [changes $swapped] added]
+set swaps [dict get [changes $swapped] resized]
+legalise $padded
+destroy_wires [nets_of [concat $padded $swaps]]
+global_route -end_incremental
+if {[llength $padded] || [llength $swaps]} {
+  detailed_route {*}$route_args
+}
+note "threshold swaps: [llength $swaps] cells, [llength $padded] hold buffers"
+report_worst_slack -max
+report_worst_slack -min
+
+# Antennas
 set rounds 0
 while {[set antennas [check_antennas]] > 0 && $rounds < 3} {
   repair_antennas
@@ -828,10 +857,23 @@ set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 
+# Cell budget
+set edited [changes $base]
+set changed [lsort -unique [concat {*}[dict values [dict remove $edited removed]]]]
+if {[llength $changed] > $::env(ECO_CELL_BUDGET)} {
+  utl::error FLW 982 "The ECO adds, resizes or moves [llength $changed] cells, over the budget of\
+    $::env(ECO_CELL_BUDGET)."
+}
+
 # Fill
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+set faults [check_wiring]
+if {$faults > 0} {
+  utl::error FLW 989 "The ECO left $faults wiring faults."
+}
 
 # The router's count again, from a check of the whole filled layout
 drt::check_drc -output_file $::env(REPORTS_DIR)/eco_drc.rpt

@@ -6,6 +6,7 @@
 #   make signoff     every level rebuilt and signed off, with the project's own checks (outside CI)
 #   make handoff     the hand-off views of both levels
 #   make records     cells by class and unit, and pictures, of both routed levels (flow/records.mk)
+#   make eco         the functional ECOs on the routed top, up to the ECO revision (flow/eco.mk)
 #   make LEVEL-STAGE flow stages, see flow/flow.mk
 
 BUILD ?= build

@@ -171,21 +171,29 @@ $(BUMPS): $(appledore_lsu_FINAL)/appledore_lsu.odb $(SCRIPTS)/bump_points.tcl
 	  $(OPENROAD_EXE) -exit $(SCRIPTS)/bump_points.tcl > $(BUILD_DIR)/appledore_lsu/logs/bump_points.log 2>&1
 
 # Flat timing of the routed block, both levels, each mode and corner in a session of its own
-FLAT_DIR := $(BUILD_DIR)/flat
-FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).txt))
-.PHONY: flat-timing
-flat-timing: $(FLAT_RUNS)
-	python3 $(PROJECT_DIR)/scripts/check_flat_timing.py $(FLAT_RUNS)
+# $(call flat_rules,TARGET,TOP_DB,FOLDER,PREREQUISITES): the routed top in TOP_DB, with its netlist
+# and parasitics beside it, and the routed partition
+define flat_rules
+.PHONY: $(1)
+$(1): $(foreach mode,func shift,$(foreach corner,slow fast,$(3)/$(mode)_$(corner).txt))
+	python3 $(PROJECT_DIR)/scripts/check_flat_timing.py $$^
 
-$(FLAT_DIR)/%.txt: $(appledore_lsu_FINAL)/appledore_lsu.odb $(bank_partition_FINAL)/bank_partition.odb \
-                   $(PROJECT_DIR)/constraints/appledore_lsu.sdc $(SCRIPTS)/flat_timing.tcl
-	mkdir -p $(FLAT_DIR)
-	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	FLAT_LIBS="$($(word 2,$(subst _, ,$*))_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_64x64.lib" \
-	FLAT_TOP_NETLIST=$(appledore_lsu_FINAL)/appledore_lsu.v FLAT_TOP_SPEF=$(appledore_lsu_FINAL)/appledore_lsu.spef \
+$(3)/%.txt: $(PROJECT_DIR)/constraints/appledore_lsu.sdc $(SCRIPTS)/flat_timing.tcl $(4)
+	mkdir -p $(3)
+	FLAT_MODE=$$(word 1,$$(subst _, ,$$*)) FLAT_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	FLAT_LIBS="$$($$(word 2,$$(subst _, ,$$*))_LIBS) $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_64x64.lib" \
+	FLAT_TOP_NETLIST=$(basename $(2)).v FLAT_TOP_SPEF=$(basename $(2)).spef \
 	FLAT_PARTITION_NETLIST=$(bank_partition_FINAL)/bank_partition.v \
 	FLAT_PARTITION_SPEF=$(bank_partition_FINAL)/bank_partition.spef \
-	FLAT_SDC=$(PROJECT_DIR)/constraints/appledore_lsu.sdc FLAT_REPORT=$@.tmp \
-	  $(OPENROAD_EXE) -exit -threads $(NUM_CORES) $(SCRIPTS)/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
-	for suffix in setup hold latency skew; do mv $@.tmp.$$suffix $@.$$suffix; done
-	mv $@.tmp $@
+	FLAT_SDC=$(PROJECT_DIR)/constraints/appledore_lsu.sdc FLAT_REPORT=$$@.tmp \
+	  $(OPENROAD_EXE) -exit -threads $(NUM_CORES) $(SCRIPTS)/flat_timing.tcl > $(3)/$$*.log 2>&1
+	for suffix in setup hold latency skew; do mv $$@.tmp.$$$$suffix $$@.$$$$suffix; done
+	mv $$@.tmp $$@
+endef
+
+FLAT_DIR := $(BUILD_DIR)/flat
+$(eval $(call flat_rules,flat-timing,$(appledore_lsu_FINAL)/appledore_lsu.odb,$(FLAT_DIR),\
+  $(appledore_lsu_FINAL)/appledore_lsu.odb $(bank_partition_FINAL)/bank_partition.odb))
+
+# Functional ECOs on the routed top
+include $(PROJECT_DIR)/flow/eco.mk

@@ -4,7 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-out=$BUILD/scan_shift
+# A revision of the top in a folder of its own (an ECO) is shifted with the base's partitions
+top=${SCAN_TOP_LEVEL:-appledore_lsu}
+if [ "$top" = appledore_lsu ]; then
+    out=$BUILD/scan_shift
+    levels="bank_partition appledore_lsu"
+else
+    out=$BUILD/$top/scan_shift
+    levels="bank_partition $top"
+fi
 mkdir -p "$out"
 
 if [ -z "${OPENROAD_EXE:-}" ]; then
@@ -16,7 +24,7 @@ bash tests/kit_models.sh "$out/models" || exit 1
 failed=0
 
 # Netlists from the routed databases
-for level in bank_partition appledore_lsu; do
+for level in $levels; do
     database=$BUILD/$level/final/$level.odb
     if [ ! -f "$database" ]; then
         echo "$level: FAIL, $database is missing (run the flow to the final stage)"
@@ -32,17 +40,18 @@ for level in bank_partition appledore_lsu; do
 done
 [ "$failed" -eq 0 ] || exit 1
 
-# $1 level, $2 the partitions it holds, then its netlists: traces the chains and shifts a pattern
-# through them
+# $1 level, $2 its module, $3 the partitions it holds, then its netlists: traces the chains and
+# shifts a pattern through them
 shift_level() {
     local level=$1
-    local blocks=$2
-    shift 2
+    local module=$2
+    local blocks=$3
+    shift 3
     local folder=$out/$level
     mkdir -p "$folder"
 
     echo "$level chains:"
-    if ! python3 tests/scan_chains.py --top "$level" --blocks "$blocks" --include "$folder/scan_chains.svh" "$@" | tee "$folder/chains.rpt"; then
+    if ! python3 tests/scan_chains.py --top "$module" --blocks "$blocks" --include "$folder/scan_chains.svh" "$@" | tee "$folder/chains.rpt"; then
         echo "$level: FAIL, the chains are not as stitched"
         failed=1
     fi
@@ -73,9 +82,11 @@ shift_level() {
     fi
 }
 
-shift_level bank_partition 0 "$out/bank_partition.v"
+if [ "$top" = appledore_lsu ]; then
+    shift_level bank_partition bank_partition 0 "$out/bank_partition.v"
+fi
 
 # The top runs with the partitions' placed netlist in each of its four instances
-shift_level appledore_lsu 4 "$out/appledore_lsu.v" "$out/bank_partition.v"
+shift_level "$top" appledore_lsu 4 "$out/$top.v" "$out/bank_partition.v"
 
 exit $failed

@@ -23,8 +23,11 @@ ECO_LIBS := $(slow_LIBS) $(ECO_MACRO_LIBS)
 ECO_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS *= *//p' $(PROJECT_DIR)/flow/appledore_lsu/config.mk)
 
 # Sources of an ECO: the design, its bench, model and documents, with design.json
+# The copy is made again when a patch, the design, bench or model, or a file that a patch changes
+# is newer, and not for an edit elsewhere in the documents.
 ECO_COPIED := rtl model tb doc macros designs design.json
-ECO_COPIED_FILES := $(shell cd $(PROJECT_DIR) && find $(ECO_COPIED) -type f)
+ECO_TRACKED := $(addprefix $(PROJECT_DIR)/,$(shell cd $(PROJECT_DIR) && find rtl model tb macros designs -type f) design.json)
+eco_patched_files = $(addprefix $(PROJECT_DIR)/,$(sort $(shell sed -n 's|^diff --git a/\([^ ]*\) .*|\1|p' $(1))))
 
 # Base
 # The chain reads the routed base as it stands. A file of the base is a prerequisite only while it
@@ -61,7 +64,7 @@ eco-$(1)-layout-proof: $(BUILD_DIR)/$(4)/equivalence/passed
 eco-$(1): eco-$(1)-proof eco-$(1)-layout eco-$(1)-layout-proof
 
 # Patched sources, with a design.json of their own for sign-off
-$(ECO_WORK)/$(1)/src/patched: $(2) $(addprefix $(PROJECT_DIR)/,$(ECO_COPIED_FILES)) $(PROJECT_DIR)/scripts/eco_design.py
+$(ECO_WORK)/$(1)/src/patched: $(2) $(sort $(ECO_TRACKED) $(call eco_patched_files,$(2))) $(PROJECT_DIR)/scripts/eco_design.py
 	rm -rf $(ECO_WORK)/$(1)/src
 	mkdir -p $(ECO_WORK)/$(1)/src
 	cd $(PROJECT_DIR) && cp -r $(ECO_COPIED) $(ECO_WORK)/$(1)/src/

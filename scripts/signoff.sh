@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds every level to GDS, signs each off in turn, runs the project's own checks, and ends
-# with a count. Sign-off runs one level at a time, partition first.
+# Rebuilds every level to GDS and the ECO revision, signs each off in turn, runs the project's own
+# checks, and ends with a count. Sign-off runs one level at a time, partition first.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,6 +32,12 @@ step() {
 step layout make BUILD="$BUILD" handoff
 step bank_partition signoff run signoff/bank_partition.toml -j "$SIGNOFF_JOBS" -D build="$BUILD" --record --out "$BUILD/signoff/bank_partition"
 step appledore_lsu signoff run signoff/appledore_lsu.toml -j "$TOP_SIGNOFF_JOBS" -D build="$BUILD" --record --out "$BUILD/signoff/appledore_lsu"
+
+# Functional ECOs on the routed top, and the ECO revision
+step eco make BUILD="$BUILD" eco
+step appledore_lsu_eco signoff run signoff/appledore_lsu_eco.toml -j "$TOP_SIGNOFF_JOBS" -D build="$BUILD" --record --out "$BUILD/signoff/appledore_lsu_eco"
+
+# The project's own checks, on the base and then on the ECO revision
 step flat-timing make BUILD="$BUILD" flat-timing
 step equivalence make BUILD="$BUILD" bank_partition-equivalence appledore_lsu-equivalence
 step scan-shift make BUILD="$BUILD" scan-shift
@@ -39,6 +45,9 @@ step reset-x make BUILD="$BUILD" reset-x
 step floorplan make BUILD="$BUILD" check-floorplan
 step route-partition python3 scripts/check_route.py --level bank_partition --build "$BUILD"
 step route-top python3 scripts/check_route.py --level appledore_lsu --build "$BUILD" --repaired
+step eco-flat-timing make BUILD="$BUILD" appledore_lsu_eco-flat-timing
+step eco-equivalence make BUILD="$BUILD" appledore_lsu_eco-equivalence
+step eco-scan-shift make BUILD="$BUILD" appledore_lsu_eco-scan-shift
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

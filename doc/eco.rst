@@ -6,40 +6,76 @@ After the netlist freeze, a logic change reaches the routed top as a patch rathe
 layout. The project's ECO step computes that patch. It compares the routed netlist of the top with
 a netlist synthesized from the changed RTL, finds the few nets and pins of the routed netlist whose
 function has to change, and builds the new functions from cells copied out of the new synthesis.
-The patch is written as a file that the layout script applies to the routed database, and the
-routed netlist with the patch applied is proven equal to the changed RTL. The planned changes and
-their limits (200 cells, the top's own logic only, partitions, macros and clock tree untouched)
-are in *Appledore-LSU specification*, section "ECO readiness".
+The patch is written as a file that the layout step applies to the routed database
+(*Appledore-LSU ECO layout*), and both the netlist with the patch applied and the netlist of the
+new layout are proven equal to the changed RTL. The ECOs follow each other in one chain, each
+patch computed against the layout of the one before, and the last layout is the ECO revision.
+The planned changes and their limits (200 cells, the top's own logic only, partitions, macros
+and clock tree untouched) are in *Appledore-LSU specification*, section "ECO readiness".
 
 
 Running it
 ==========
 
-The rules are in ``flow/eco.mk``, which reads the settings of ``flow/flow.mk``::
+The rules are in ``flow/eco.mk``, which ``flow/flow.mk`` includes, so the whole chain runs with::
 
-    make -f flow/flow.mk -f flow/eco.mk eco-load_sector-proof BUILD=/path/to/build ECO_BASE=/path/to/base
+    make eco BUILD=build
 
-Each ECO is named in ``ECO_NAMES`` (``writeback_credits load_sector``) and has a patch of the RTL,
-``eco/NAME.patch``, written by ``git diff`` against the frozen RTL. The ECO of a name takes the
-patches up to its own in that order, so ``load_sector`` is both changes together. Its results go
-to ``BUILD/eco/NAME``.
+Each ECO is named in ``ECO_NAMES`` (``writeback_credits load_sector``) and has a patch of the
+sources, ``eco/NAME.patch``, written by ``git diff`` against the frozen tree. The ECO of a name
+takes the patches up to its own in that order, so ``load_sector`` is both changes together. Its
+logic results go to ``BUILD/eco/NAME`` and its layout to the folder of the same place in
+``ECO_LAYOUTS``.
 
-=========================  ==========================================================================
-Target                     Result
-=========================  ==========================================================================
-``eco-NAME-sources``       A copy of ``rtl/`` with the patches applied (``rtl/patched`` lists them)
-``eco-NAME-synth``         The synthesis of that copy for the top, with the stages the proof reads
-``eco-NAME-patch``         ``patch.json``, ``patched.v``, ``wrong.v`` and the report ``patch.rpt``
-``eco-NAME-proof``         The proof of ``patched.v`` against the patched sources (``proof/``)
-``eco-NAME-wrong``         The same proof of ``wrong.v``, which passes only if the proof fails
-=========================  ==========================================================================
+======================  ====================================  ====================================
+ECO                     Patch computed against                Layout
+======================  ====================================  ====================================
+``writeback_credits``   ``appledore_lsu/final`` (base top)    ``appledore_lsu_eco1``
+``load_sector``         ``appledore_lsu_eco1/final``          ``appledore_lsu_eco`` (ECO revision)
+======================  ====================================  ====================================
 
-``ECO_BASE`` is the build folder of the routed top that the patch applies to (by default
-``BUILD``), ``ECO_PATCH_DIR`` the folder of the RTL patches, ``ECO_LIMIT`` the most cells a patch
-may add (200) and ``ECO_VECTORS`` the number of random vectors (4,096). Synthesis runs with four
-threads (``ECO_SYNTH_THREADS``). The base netlist is written from the routed database by
-``flow/scripts/eco_netlist.tcl``, without fill, tap, decap and end cells, so it holds exactly the
-cells the layout script will see.
+The sources of an ECO are a copy of ``rtl/``, ``model/``, ``tb/``, ``doc/``, ``macros/``,
+``designs/`` and ``design.json`` in ``BUILD/eco/NAME/src``, with the patches applied by ``patch
+--fuzz=0``. ``scripts/eco_design.py`` points the file globs of the copy's ``design.json`` (RTL,
+bench, model and specification) into the copy, by paths relative to the project root, and keeps
+every other field, so the copy can be signed off as it is. Sign-off runs from the root with
+``build`` as a folder or link inside the checkout, so ``BUILD`` must lie inside the project, and the
+step fails otherwise. The copy is made again when a patch, a file of the design, bench or model,
+or a file that a patch changes is newer.
+
+The chain reads the routed base as it stands. Its files are prerequisites only while they are
+missing, so ``make eco`` never remakes a base that is older than the sources. To start again
+from a new base, remove ``BUILD/eco`` and the two layout folders.
+
+=============================  ===================================================================
+Target                         Result
+=============================  ===================================================================
+``eco``                        Every ECO of the chain, with its checks and proofs
+``eco-NAME``                   The ECO's patch, layout and layout check, and both proofs
+``eco-NAME-sources``           The patched copy of the sources (``src/patched`` lists the patches)
+``eco-NAME-synth``             The synthesis of that copy for the top, with the stages the proofs
+                               read
+``eco-NAME-patch``             ``start.v`` (the netlist it starts from), ``patch.json``,
+                               ``patched.v``, ``wrong.v`` and the report ``patch.rpt``
+``eco-NAME-proof``             The proof of ``patched.v`` against the patched sources (``proof/``)
+``eco-NAME-layout``            The layout and its check (*Appledore-LSU ECO layout*)
+``eco-NAME-layout-proof``      The proof of the layout's final netlist against the patched
+                               sources (``LAYOUT/equivalence``)
+``eco-NAME-wrong``             The proof of ``wrong.v``, which passes only if the proof fails
+``eco-mutants``                The wrong netlists and the layout checks' bad copies of every ECO
+=============================  ===================================================================
+
+The ECO revision has targets of its own for the project's checks, like those of the base top:
+``appledore_lsu_eco-flat-timing``, ``appledore_lsu_eco-scan-shift`` and
+``appledore_lsu_eco-equivalence``. Its sign-off configuration is
+``signoff/appledore_lsu_eco.toml``, and ``signoff/appledore_lsu_eco1.toml`` signs off the first
+ECO alone. Both share ``signoff/appledore_lsu_eco.settings.toml`` and hold the layout to the base
+top's final DEF (``[frozen]``), except for the cells that the patches remove and the new flop.
+
+``ECO_LIMIT`` is the most cells a patch may add (200) and ``ECO_VECTORS`` the number of random
+vectors (4,096). Synthesis runs with four threads (``ECO_SYNTH_THREADS``). The netlist of the
+start is written from its routed database by ``flow/scripts/eco_netlist.tcl``, without fill, tap,
+decap and end cells, so it holds exactly the cells the layout step will see.
 
 
 How the patch is found
@@ -133,7 +169,8 @@ Key                    Content
 
 A new register's ``clock`` gives its clock pin, the source that drives its register group in the new
 synthesis (``revised_source``: the port ``clk`` or a clock gate), the ``sibling`` register and its
-``leaf_net`` in the routed top, where the register should join the tree. ``scan`` lists the pins
+``leaf_net`` in the routed top. The layout step joins the register to the nearest leaf below the
+sibling's clock source, which need not be the sibling's own. ``scan`` lists the pins
 (SE and SI) that the layout script must connect: SE to the scan enable tree and SI into a chain,
 with the next flop's SI moved behind it. In ``patched.v`` these pins take the sibling's nets, which
 no function reads while ``scan_en`` is 0.
@@ -142,14 +179,12 @@ no function reads while ``scan_en`` is 0.
 Results
 =======
 
-These results were obtained on the routed top of run 17, whose netlist holds 160,295 cells
-besides the physical-only ones, with stand-in RTL changes written to the plan of each ECO. The
-credit check passes operations that reserve no beat and needs ``credit_q >= 3`` at every
-reservation, and bit 0 of ``CONTROL`` becomes the flop ``load_sector``, read back at bit 0, which
-sends ``touched_sectors`` for line loads too. The patches that the ECOs will use may differ, so these figures show the step, not
-the final ECOs. Each synthesis took 44 s.
+The chain below ran once on the routed base top of revision 6953a83 (140,362 standard cells,
+setup +25.35 ps at SS and hold +11.29 ps at FF after extraction), with ``NUM_CORES=4``, in 818 s and
+4.3 GB. Each synthesis took about 35 s and each layout about 135 s, most of it in the final stages
+and the GDS merge.
 
-.. list-table::
+.. list-table:: Logic step
    :header-rows: 1
 
    * - ECO
@@ -158,32 +193,92 @@ the final ECOs. Each synthesis took 44 s.
      - Cells removed
      - Pins moved
      - Step
-     - Proof
+     - Proof of ``patched.v``
      - One point left as it was
    * - ``writeback_credits``
-     - 1
-     - 6
-     - 1
+     - 5
+     - 28
      - 3
-     - 91 s
-     - equivalent (36 s)
-     - not equivalent, exit 1 (177 s)
-   * - ``load_sector`` (both)
      - 8
-     - 89, one of them a register
-     - 27
-     - 23
-     - 349 s
-     - equivalent (43 s)
-     - not equivalent, exit 1 (159 s)
+     - 233 s
+     - equivalent (25 s)
+     - not equivalent, exit 1 (132 s)
+   * - ``load_sector``
+     - 3
+     - 9, one of them a register
+     - 0
+     - 5
+     - 125 s
+     - equivalent (23 s)
+     - undecided, exit 2 (826 s)
 
-ECO 1 is one point: the three loads of the net that carries the old credit check take the new
-check, six cells. With both changes the same point takes eleven cells, because the second
-synthesis built the check differently. The sector select takes five points of 0 to 30 cells each
-(69 in all), since both netlists fold ``global_store`` (and, in the new one, ``load_sector``) into the
-per-lane terms of each sector's OR tree, and no single net carries the old select. The read-back
-of bit 0 (3 cells) and the new register's own input (5 cells) take the rest. In the wrong netlists the first point
-keeps its old function, and the proof finds the difference at ``u_partition_0.pass_valid``.
+.. list-table:: Layout step, against the layout it starts from
+   :header-rows: 1
+
+   * - ECO
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Router marks
+     - Setup (ps)
+     - Hold (ps)
+     - Proof of the layout's netlist
+   * - ``writeback_credits``
+     - 51
+     - 3
+     - 38
+     - 0
+     - 0
+     - +6.65
+     - +11.33
+     - equivalent (22 s)
+   * - ``load_sector``
+     - 12
+     - 0
+     - 1
+     - 0
+     - 0
+     - +6.66
+     - +11.33
+     - equivalent (24 s)
+
+ECO 1 takes five points: the net of the old credit check (11 cells), three more nets of the issue
+logic (10 cells) and the next state of ``credit_q[6]`` (7 cells). Its layout adds 22 repair
+buffers and one hold buffer to these. On global routes the patch read -190 ps, with four new
+gate levels on the path from the pending table's return entry through the issue decision to
+the read address of the pending-table SRAMs. Sizing the new cells brought that to -142 ps, and on
+extracted wires the threshold swaps of 40 cells of the base, none of them moved, brought -99 ps
+to +8.7 ps. Without the swaps the first layout ended at -91.88 ps, with 13 base cells moved by the
+repair. ECO 2 takes the ``LOAD_SECTOR`` flop with its input (4 cells), the read-back of bit 0 into
+``bc_cfg_value[0]`` (3 cells) and the sector select as one AND gate on a net of four loads (1
+cell). The flop joins ``clknet_leaf_51_clk`` below the clock port, the nearest leaf of its
+sibling's tree, and enters chain 1, whose top segment grows from 3,083 to 3,084 flops. The traced chains, partitions included, are 5,695 or 5,696 flops long. Both ECOs
+together add 63 cells and remove 3, and no cell of the base moved.
+
+In ECO 1's wrong netlist the credit check keeps its old function, and the proof finds the
+difference. In ECO 2's the sector select keeps its old function, which shows only after a write of
+``LOAD_SECTOR`` and a line load, and eqcheck ends undecided ("no relation between the registers
+was found"), so ``eco-load_sector-wrong`` fails. The layout checks' three bad copies failed on
+both ECOs.
+
+The sign-off command's function, proof and frozen checks (``--only
+lock,design,bench,frozen,equiv,goals``) passed design, bench, equiv and frozen on both revisions.
+The frozen figures against the base top's final DEF are below. The goals check ends in an error
+there, because the selection measures no ``die_area_um2``, a goal of the locked limits. The
+outline is kept, as the frozen check shows.
+
+========================================  =====  =======  =======  =====  ==============
+Revision                                  Added  Removed  Resized  Moved  Nets rerouted
+========================================  =====  =======  =======  =====  ==============
+first ECO (``appledore_lsu_eco1``)        51     3        38       0      198
+ECO revision (``appledore_lsu_eco``)      63     3        39       0      238
+========================================  =====  =======  =======  =====  ==============
+
+With stand-in RTL changes written to the plan of each ECO, on the routed top of run 17 (160,295
+cells), the step found one point of six cells for the credit check and eight points of 89 cells
+for both changes, since both netlists folded the stand-in sector select into the per-lane terms of
+each sector's OR tree.
 
 Two failures on the way are worth knowing. A first version that used uniform vectors alone passed
 its own check on ECO 1 and failed the proof at the read enable of the pending-table SRAMs. Vectors
@@ -202,15 +297,22 @@ Limits
 - Random vectors are not a proof. The step's own checks can pass a patch that is wrong in rare
   states, as above, and only the proof decides.
 - The patch is as small as the two netlists' structure allows. A change that synthesis folds into
-  many terms differently in each netlist is copied term by term (about 60 cells for ECO 2's
+  many terms differently in each netlist is copied term by term (about 60 cells for the stand-in
   sector select, where a hand patch would be one gate and about twenty pin moves).
 - A point changes one net or the pins of one net, with at most one new gate on the old net.
   Changes that must move two nets together fall back to the endpoint's own pin, which can cost
   many cells.
 - Registers that the new synthesis removes are refused, as are modules with parameters or
   connections by position. Macro bus pins are taken to run from bit width-1 down to 0.
+- The proof is not seen to fail on ECO 2's wrong netlist (undecided after 826 s), so for that
+  ECO the check on a bad input is a listed miss. Only ECO 1's shows the proof failing.
+- Points are chosen without regard to timing. ECO 1 puts four gate levels (two of them a pair of
+  inverters) on a late path, which the layout step can only answer with threshold swaps.
 - New cells keep the sizes of the synthesis, and a new register's clock leaf is not checked for
   load or skew. Timing is left to the layout step.
 - The patched copy of the sources uses the project's list of source files, so a file that a patch
   adds is not read.
-- The step runs in Python on one core, about 1.5 minutes for ECO 1 and 6 minutes for both.
+- The step runs in Python on one core, about 4 minutes for ECO 1 and 2 minutes for ECO 2.
+- The sign-off configurations name the removed cells and the new flop of this patch, because
+  ``frozen.except`` must match exactly the changes of a layout. A patch that changes must be
+  followed there by hand.

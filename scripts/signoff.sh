@@ -29,12 +29,11 @@ step() {
     grep -E '^SIGNOFF|: (PASS|FAIL)$|passed, [0-9]+ failed' "$BUILD/signoff/$name.log" | tail -n 3
 }
 
-step layout make BUILD="$BUILD" handoff
+step layout make BUILD="$BUILD" layouts
 step bank_partition signoff run signoff/bank_partition.toml -j "$SIGNOFF_JOBS" -D build="$BUILD" --record --out "$BUILD/signoff/bank_partition"
 step appledore_lsu signoff run signoff/appledore_lsu.toml -j "$TOP_SIGNOFF_JOBS" -D build="$BUILD" --record --out "$BUILD/signoff/appledore_lsu"
 
 # Functional ECOs on the routed top, and the ECO revision
-step eco make BUILD="$BUILD" eco
 step appledore_lsu_eco signoff run signoff/appledore_lsu_eco.toml -j "$TOP_SIGNOFF_JOBS" -D build="$BUILD" --record --out "$BUILD/signoff/appledore_lsu_eco"
 
 # The project's own checks, on the base and then on the ECO revision
@@ -45,9 +44,12 @@ step reset-x make BUILD="$BUILD" reset-x
 step floorplan make BUILD="$BUILD" check-floorplan
 step route-partition python3 scripts/check_route.py --level bank_partition --build "$BUILD"
 step route-top python3 scripts/check_route.py --level appledore_lsu --build "$BUILD" --repaired
+step eco-bench make BUILD="$BUILD" eco-bench
 step eco-flat-timing make BUILD="$BUILD" appledore_lsu_eco-flat-timing
 step eco-equivalence make BUILD="$BUILD" appledore_lsu_eco-equivalence
 step eco-scan-shift make BUILD="$BUILD" appledore_lsu_eco-scan-shift
+
+step handoff make BUILD="$BUILD" handoff
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,25 +1,26 @@
 #!/usr/bin/env bash
-# Runs every CI step, keeps going after a failure, and ends with a count.
+# Runs every CI step, keeps going after a failure, and ends with a count. Steps whose inputs are
+# ready run beside the flow: the function checks beside the partition's flow, each level's early
+# checks beside the next layout step.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 mkdir -p "$BUILD/ci"
-passed=0
-failed=0
-failures=()
+STEPS=$BUILD/ci/steps.txt
+: > "$STEPS"
 
+# step NAME COMMAND...: runs COMMAND into BUILD/ci/NAME.log and appends its result to STEPS
 step() {
     local name=$1
     shift
     echo "=== $name: $*"
     local start=$SECONDS
     if "$@" > "$BUILD/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "$name passed $((SECONDS - start))" >> "$STEPS"
         echo "--- $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "$name FAILED $((SECONDS - start))" >> "$STEPS"
         echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
         tail -n 25 "$BUILD/ci/$name.log"
     fi
@@ -29,16 +30,22 @@ step() {
 # Locked limits
 step lock signoff lock
 
-# Function: design rules, bench, coverage and mutants at both levels
-step partition-function signoff run signoff/bank_partition.toml --only lock,design,bench,coverage,mutants -D build="$BUILD" --out "$BUILD/ci/so_partition_function"
-step top-function signoff run signoff/appledore_lsu.toml --only lock,design,bench,coverage,mutants -D build="$BUILD" --out "$BUILD/ci/so_top_function"
+# Function: design rules, bench, coverage and mutants at both levels, beside the partition's flow
+(
+    step partition-function signoff run signoff/bank_partition.toml --only lock,design,bench,coverage,mutants -D build="$BUILD" --out "$BUILD/ci/so_partition_function"
+    step top-function signoff run signoff/appledore_lsu.toml --only lock,design,bench,coverage,mutants -D build="$BUILD" --out "$BUILD/ci/so_top_function"
+) &
+function_checks=$!
 
 # Flow at full size through detailed routing, the partition first since the top is built on its views
 step partition-flow make BUILD="$BUILD" bank_partition-place-report bank_partition-final bank_partition-views
-step partition-early signoff run signoff/bank_partition.toml --early "$BUILD/bank_partition/results/3_place.def" -D build="$BUILD" --out "$BUILD/ci/so_partition_early"
+step partition-early signoff run signoff/bank_partition.toml --early "$BUILD/bank_partition/results/3_place.def" -D build="$BUILD" --out "$BUILD/ci/so_partition_early" &
+partition_early=$!
 step partition-route-check python3 scripts/check_route.py --level bank_partition --build "$BUILD"
 step top-flow make BUILD="$BUILD" appledore_lsu-place-report appledore_lsu-final
-step top-early signoff run signoff/appledore_lsu.toml --early "$BUILD/appledore_lsu/results/3_place.def" -D build="$BUILD" --out "$BUILD/ci/so_top_early"
+wait "$partition_early"
+step top-early signoff run signoff/appledore_lsu.toml --early "$BUILD/appledore_lsu/results/3_place.def" -D build="$BUILD" --out "$BUILD/ci/so_top_early" &
+top_early=$!
 step top-route-check python3 scripts/check_route.py --level appledore_lsu --build "$BUILD" --repaired
 
 # The committed feed points must be those of the routed top
@@ -52,7 +59,10 @@ step equivalence make BUILD="$BUILD" bank_partition-equivalence appledore_lsu-eq
 
 # Timing, insertion and skew through both levels
 step flat-timing make BUILD="$BUILD" flat-timing
+wait "$top_early" "$function_checks"
 
-echo "failed steps: ${failures[*]:-none}"
+passed=$(grep -c ' passed ' "$STEPS")
+failed=$(grep -c ' FAILED ' "$STEPS")
+echo "failed steps: $(awk '$2 == "FAILED" {printf "%s ", $1}' "$STEPS")"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]

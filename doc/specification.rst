@@ -861,10 +861,62 @@ flat netlists in the total rows.
      - 84,700
      - 81,220
 
-The units are in cells as the synthesis reports them. Four partitions and the top come to
-4 × 36,704 + 81,220 = 228,036 cells against about 270,000 in the requirements.
-``LANES_PER_PASS`` stays at 32, because a setting of 16 only removes cells (about 40%) and takes the
-block further from that target (run 1).
+The units are in cells as the synthesis reports them. Four partitions and the top came to
+4 × 36,704 + 81,220 = 228,036 cells in the first synthesis against about 270,000 in the
+requirements, which is an estimate. ``LANES_PER_PASS`` stays at 32, its top value, because a
+setting of 16 only removes cells (about 40%) and takes the block further from that figure (run 1).
+No logic is padded and no function is cut to reach it.
+
+Measured size
+-------------
+
+The routed layouts are larger than the netlists, because the clock tree, timing repair, hold
+repair and the port buffers add cells that synthesis does not count. The table counts standard
+cells without fill, decap, taps and row ends, by the classes of ``make records``, on the final
+layouts of run 21 (the same layouts as runs 19 and 20).
+
+.. list-table:: Cells of the routed levels
+   :header-rows: 1
+
+   * - Class
+     - Partition, one copy
+     - Top, without the partitions
+   * - logic, with logic rebuilt by setup repair
+     - 31,681
+     - 53,519
+   * - registers
+     - 5,224
+     - 24,666
+   * - clock gates
+     - 36
+     - 43
+   * - clock-tree buffers and inverters
+     - 389
+     - 1,815
+   * - repair buffers and inverters
+     - 9,703
+     - 45,386
+   * - hold and delay cells
+     - 2,581
+     - 10,708
+   * - port buffers
+     - 3,195
+     - 4,193
+   * - tie cells and lockup latches
+     - 0
+     - 292
+   * - total
+     - 52,809
+     - 140,622
+   * - synthesized
+     - 36,614
+     - 81,238
+
+The block holds 4 × 52,809 + 140,622 = 351,858 standard cells and 68 SRAMs. At the top, most of
+the growth is rebuffering for setup and slew on the spine's long wires, where the broadcast and
+the return buses cross from the centre to the partitions' pins; hold cells follow the scan chains
+and the request port's data into the input queue. The run record of run 19 gives the cells before
+and after the fixes that took the top from 160,287 to 140,622 cells.
 
 
 Lanes per pass

@@ -250,3 +250,27 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 52,809 / 140,362
      - 12,652 / 118,365
      - `Buffers and hold cells cut at cause <019_buffers_and_hold_at_cause.rst>`_
+   * - 20
+     - both
+     - 2f909ff
+     - sign-off (cut off at the top's DRC)
+     - \+13.6 / +25.4
+     - 0
+     - \+4.3 / +11.3
+     - 0
+     - 0
+     - 52,809 / 140,362
+     - 12,652 / 118,365
+     - `Whole sign-off, cut off at the top <020_signoff_cut_off.rst>`_
+   * - 21
+     - both
+     - 2d4e752
+     - sign-off (the top's killed out of memory)
+     - \+8.1 / +20.2 (sign-off)
+     - 0
+     - \+3.3 / +10.4 (sign-off)
+     - 0
+     - 0
+     - 52,809 / 140,362
+     - 12,652 / 118,365
+     - `Whole sign-off, the top's run killed out of memory <021_signoff_out_of_memory.rst>`_

@@ -274,3 +274,15 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 52,809 / 140,362
      - 12,652 / 118,365
      - `Whole sign-off, the top's run killed out of memory <021_signoff_out_of_memory.rst>`_
+   * - 22
+     - both
+     - 6e37f97
+     - sign-off: SIGNOFF PASS at both levels
+     - \+8.1 / +20.2 (sign-off)
+     - 0
+     - \+3.3 / +10.4 (sign-off)
+     - 0
+     - 0
+     - 52,809 / 140,362
+     - 12,652 / 118,365
+     - `Whole sign-off of the base revision from a clean checkout <022_signoff_base.rst>`_

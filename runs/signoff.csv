@@ -4,32 +4,32 @@ appledore_lsu,bench_coalesced_global_store_lines_per_cycle,1
 appledore_lsu,bench_conflict_free_load_latency,7
 appledore_lsu,bench_cycles,3674
 appledore_lsu,bench_warp_accesses_per_cycle,1
-appledore_lsu,cell_area_um2,21375.7
+appledore_lsu,cell_area_um2,20101.7
 appledore_lsu,core_area_um2,67996.5
 appledore_lsu,die_area_um2,182565
 appledore_lsu,excepted_endpoints,0
 appledore_lsu,exceptions,2
-appledore_lsu,hold_slack_ns,0.009814
+appledore_lsu,hold_slack_ns,0.010407
 appledore_lsu,period_ns,0.952
-appledore_lsu,power_mw,324.841
-appledore_lsu,setup_slack_ns,0.024539
-appledore_lsu,synth_cells,81259
+appledore_lsu,power_mw,324.323
+appledore_lsu,setup_slack_ns,0.020238
+appledore_lsu,synth_cells,81238
 appledore_lsu,timed_endpoints,118722
-appledore_lsu,wire_length_um,3.71094e+06
+appledore_lsu,wire_length_um,3.68592e+06
 bank_partition,bench_coalesced_global_loads_per_cycle,1
 bank_partition,bench_coalesced_global_store_lines_per_cycle,1
 bank_partition,bench_conflict_free_load_latency,7
 bank_partition,bench_cycles,3674
 bank_partition,bench_warp_accesses_per_cycle,1
-bank_partition,cell_area_um2,7104.72
+bank_partition,cell_area_um2,6957.85
 bank_partition,core_area_um2,23561.3
 bank_partition,die_area_um2,24270.5
 bank_partition,excepted_endpoints,0
 bank_partition,exceptions,2
-bank_partition,hold_slack_ns,0.006607
+bank_partition,hold_slack_ns,0.003281
 bank_partition,period_ns,0.952
-bank_partition,power_mw,62.5217
-bank_partition,setup_slack_ns,0.041415
+bank_partition,power_mw,62.3576
+bank_partition,setup_slack_ns,0.008134
 bank_partition,synth_cells,36614
 bank_partition,timed_endpoints,25016
-bank_partition,wire_length_um,753992
+bank_partition,wire_length_um,759768

@@ -29,10 +29,10 @@ Steps of ``make signoff`` and their times (``build/signoff/steps.txt``)::
     eco-flat-timing passed 76     eco-equivalence passed 0
 
 ``eco-equivalence`` found its proof already made by ``eco-layout``, in which the ECO chain proves
-each layout's netlist. The ECO revision's whole sign-off
-started after the top's, at 3 h 49 min into the run, and was stopped after about 30 minutes with
-no verdict, because at the top's pace it needs about three hours more; its scan shift and the
-hand-off were not reached. The ECO revision is therefore not signed off by this run.
+each layout's netlist. The ECO revision's whole sign-off started after the top's, 4 h 14 min into
+the run, and was stopped at once: at the top's pace it needs about three hours more than the time
+left allowed, and the machine went to the top's two further DRC draws instead. Its scan shift and
+the hand-off were not reached, so the ECO revision is not signed off by this run.
 
 The project's own checks on the base revision: flat timing passes (setup +13.6 ps at SS, hold +4.3
 ps at FF, hold into the partitions +83.9 ps at FF in both modes, insertion 439.8 and 286.2 ps, skew

@@ -41,6 +41,17 @@ both levels (5,695 or 5,696 flops through the four partitions, 653 a chain in ea
 check passes on the RTL and on the synthesized netlists, and the floorplan and route checks pass.
 The bench of both ECO revisions passes its 22 runs, and each ECO's mutant fails as it must.
 
+Time
+----
+
+The base revision took 4 h 14 min from a clean checkout. The partition's sign-off (53 minutes)
+ran beside the top's layout, scan shift (47 minutes, 26 of them compiling the flat netlist) and
+the reset check; the top's sign-off (2 h 59 min) ran beside the ECO chain (30 minutes) and the
+other checks. The top's sign-off is bound by its timing audits, one job a mode of 2 h 11 min each,
+so the ECO revision's sign-off will take as long, and a whole run with both revisions and the ECO
+revision's scan shift comes to about 8 hours. Shortening scan shift's compile, so that the ECO
+revision's scan shift can run before its sign-off, is the next change to the schedule.
+
 Figures
 -------
 

@@ -115,9 +115,10 @@ DRC draws
 
 Sign-off judges a fifth of each level's windows. The partition's two further draws on this layout
 (run 20, ``--seed 2`` and ``--seed 3``) drew 56 of 276 windows each and found no marker
-(34,215 and 35,650 stock markers not judged). The top's two further draws were not run: one draw
-of 378 windows takes most of the top's 2 h 45 min sign-off on this machine, and they did not fit
-beside the whole run in this session. They stay open.
+(34,215 and 35,650 stock markers not judged). The top's two further draws (``--only drc --seed 2`` and ``--seed 3``, on this run's layout) were
+started after the base run and stopped after 11 minutes, before the deck began: in the whole run
+the deck followed 45 minutes of preparation and took about an hour, which the time left did not
+allow. They stay open.
 
 Worst paths
 -----------

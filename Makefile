@@ -6,6 +6,8 @@
 #   make signoff     every level rebuilt and signed off, with the project's own checks (outside CI)
 #   make layouts     both levels of both revisions, routed, with their views
 #   make handoff     the hand-off of both revisions (after make signoff)
+#   make release     the release bars at each level of each revision (after make signoff, with
+#                    its record committed)
 #   make records     cells by class and unit, and pictures, of both routed levels (flow/records.mk)
 #   make eco         the functional ECOs on the routed top, up to the ECO revision (flow/eco.mk)
 #   make LEVEL-STAGE flow stages, see flow/flow.mk
@@ -124,3 +126,8 @@ records:
 .PHONY: signoff
 signoff:
 	BUILD=$(BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff.sh
+
+# The release bars at each level of each revision, on the build that make signoff left
+.PHONY: release
+release:
+	BUILD=$(BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/release.sh

@@ -305,7 +305,13 @@ Limits
 - Registers that the new synthesis removes are refused, as are modules with parameters or
   connections by position. Macro bus pins are taken to run from bit width-1 down to 0.
 - The proof is not seen to fail on ECO 2's wrong netlist (undecided after 826 s), so for that
-  ECO the check on a bad input is a listed miss. Only ECO 1's shows the proof failing.
+  ECO the check on a bad input is a listed miss. Only ECO 1's shows the proof failing. A trial on
+  run 22's build with ECO 2's second point left as it was instead (the read-back of
+  ``LOAD_SECTOR`` into ``bc_cfg_value[0]``, written with ``apply_patch`` of
+  ``scripts/eco_patch.py`` and proved with the same job, 2 threads) also ended undecided, after
+  1,098 s: the prover found no relation between the registers and asked for the reset to be
+  named. The job names no reset, so that every state is compared, and naming one would change the
+  proof of every level; that is left open.
 - Points are chosen without regard to timing. ECO 1 puts four gate levels (two of them a pair of
   inverters) on a late path, which the layout step can only answer with threshold swaps.
 - New cells keep the sizes of the synthesis, and a new register's clock leaf is not checked for

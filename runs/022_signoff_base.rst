@@ -310,5 +310,12 @@ minutes in) and to 27 GB during the drop analysis (about 46 minutes in), and hel
 timing audits of 3.4 GB each for the last two hours.
 
 Second attempt: started on the same build with the same command, with the second DRC draw at six
-jobs beside it and nothing else.
+jobs beside it and the third at four jobs after the drop analysis (the guard had stopped it once
+more when it started 53 minutes in, during that analysis). After 1 h 54 min, 21 checks had
+passed and none had failed: size, structure, placement, grid, design, bench, crossings,
+coverage, rtl, equiv, frozen, gatesim, parasitics, electrical, slack, corners, power, macros,
+mutants, lvs and ir; routing, drc and the timing audits were still running, about three
+quarters through. The second DRC draw had run 256 of its 378 windows and the third 36, with no
+marker so far. The sign-off's verdict, then the ECO revision's scan shift and the hand-off on
+the same build, are still to come.
 

@@ -125,9 +125,20 @@ and ``--seed 3``, on this run's layout, each with its own ``--out``) have no res
   drop phases (14 and 46 minutes in, when the sign-off alone held about 33 GB), and the second
   draw after 3 h 15 min, with 260 of its 378 windows run and no marker in them, when the ECO
   revision's scan shift compiled beside the sign-off (see below).
-* The second draw was started again at six jobs beside the ECO revision's second sign-off run.
+* The second draw was started again at six jobs beside the ECO revision's second sign-off run,
+  and passed (2 h 22 min)::
 
-A draw's result counts only when its run ends with the drc check passed, so both stay open.
+    PASS  drc          3 of 3 items passed, 8508 s
+            note: black boxes with no layout, taken as their LEF pins: fakeregfile_64x64
+            note: the deck ran on 378 of the die's 1886 windows; --seed draws others
+            note: 397450 markers lie in 14 rules that stock blocks break too, and are not judged
+    SIGNOFF PARTIAL appledore_lsu (not signed off): 1 passed; not run: lock, design, ...
+
+  378 of the top's 1,886 windows, no marker.
+* The third draw, started once more at four jobs after the sign-off's drop analysis, had run 131
+  of its 378 windows with no marker when it was stopped, so that the sign-off's last phase had
+  the cores; at that pace it could not have ended in the time left. It stays open: run it alone,
+  at seven jobs (about 1 h 20 min).
 
 Worst paths
 -----------

@@ -322,11 +322,27 @@ timing audits of 3.4 GB each for the last two hours.
 
 Second attempt: started on the same build with the same command, with the second DRC draw at six
 jobs beside it and the third at four jobs after the drop analysis (the guard had stopped it once
-more when it started 53 minutes in, during that analysis). After 1 h 54 min, 21 checks had
-passed and none had failed: size, structure, placement, grid, design, bench, crossings,
-coverage, rtl, equiv, frozen, gatesim, parasitics, electrical, slack, corners, power, macros,
-mutants, lvs and ir; routing, drc and the timing audits were still running, about three
-quarters through. The second DRC draw had run 256 of its 378 windows and the third 36, with no
-marker so far. The sign-off's verdict, then the ECO revision's scan shift and the hand-off on
-the same build, are still to come.
+more when it started 53 minutes in, during that analysis). It passed, after 3 h 33 min::
 
+    PASS  frozen       7 of 7 items passed, 1158 s
+            note: placement: frozen.except allows 3 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  drc          3 of 3 items passed, 10683 s
+            note: the deck ran on 378 of the die's 1886 windows; --seed draws others
+            note: 393898 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  routing      5 of 5 items passed, 12779 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS appledore_lsu-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The ECO revision's top is signed off in modes ``func`` and ``shift`` on run 22's build, with the
+partition's sign-off of the same run. Its figures, beside the base top's: setup +15.9 ps at SS
+(func; from ``u_pending_table.return_id[5]`` to a pending-table SRAM, the path that ECO 1
+lengthened) against +20.2 ps, hold +9.9 ps at FF against +10.4 ps, shift setup +4.546 ns as in
+the base, power 324.34 mW against 324.32 mW, 81,529 synthesized cells against 81,238, wire
+length 3.687 m against 3.686 m, and the same die. The frozen check counts 63 cells added, 3
+removed, 39 resized and none moved, within the goals (at most 400 added, none moved). ``--record``
+wrote its 17 figures to ``runs/signoff.csv`` under ``appledore_lsu-eco``, which a release run of
+the ECO revision compares with.
+
+The ECO revision's scan shift started after the sign-off ended, then the hand-off; neither has a
+result in this record.

@@ -277,8 +277,8 @@ the flow's design area (cells and macros). Each run that decided something has a
    * - 22
      - both
      - 6e37f97
-     - sign-off: SIGNOFF PASS at both levels of the base revision; the ECO revision's sign-off
-       on the same build killed out of memory once, run again
+     - sign-off: SIGNOFF PASS at both levels of the base revision, and at the ECO revision's
+       top on the same build (a first attempt killed out of memory)
      - \+8.1 / +20.2 (sign-off)
      - 0
      - \+3.3 / +10.4 (sign-off)

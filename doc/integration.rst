@@ -48,8 +48,8 @@ Port budgets
 ============
 
 Each interface's budget applies to its signals in both directions and counts from the mean clock
-arrival at the block's port registers. An input budget is the latest arrival of the input, and an
-output budget is the time the neighbour needs before the next edge, so the block delivers its
+arrival at the top's own registers (below). An input budget is the latest arrival of the input,
+and an output budget is the time the neighbour needs before the next edge, so the block delivers its
 outputs within 952 ps less the budget. The minimum delay is zero in both directions. The sign-off
 assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
 
@@ -79,20 +79,28 @@ assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output.
      - 572 ps
 
 Because the budgets count from that arrival and not from the clock pin, the neighbours must time
-their side against it. The constraints take one mean over all of the top's registers, and the
-sign-off holds every port register within 30 ps of it. On the routed top of run 20 it is:
+their side against it. The constraints take one mean over all of the top's own registers, and the
+plan keeps every port register within 30 ps of it (the sign-off of run 22 measured 14.6 ps at
+most). The sign-off of run 22 measured the mean at each corner, in both modes alike, on the routed
+top of each revision; the ECO revision's new flops join existing clock leaves and move it by less
+than 0.01 ps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
-   * - Mean clock arrival from the ``clk`` pin
+   * - Mean clock arrival at the top's registers, from the ``clk`` pin
      - SS, 0.63 V, 100 C
-     - FF
-   * - all port budgets
-     - 395.9 ps
-     - 251.0 ps
-
+     - TT, 0.70 V, 25 C
+     - FF, 0.77 V, 0 C
+   * - base revision
+     - 399.5 ps
+     - 305.7 ps
+     - 256.0 ps
+   * - ECO revision
+     - 399.5 ps
+     - 305.7 ps
+     - 256.0 ps
 
 
 Scan

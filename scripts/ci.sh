@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Runs every CI step, keeps going after a failure, and ends with a count. Steps whose inputs are
 # ready run beside the flow: the function checks beside the partition's flow, each level's early
-# checks beside the next layout step.
+# checks beside the next layout step (the top's beside its own clock tree and routing), and
+# equivalence beside flat timing.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,10 +43,11 @@ step partition-flow make BUILD="$BUILD" bank_partition-place-report bank_partiti
 step partition-early signoff run signoff/bank_partition.toml --early "$BUILD/bank_partition/results/3_place.def" -D build="$BUILD" --out "$BUILD/ci/so_partition_early" &
 partition_early=$!
 step partition-route-check python3 scripts/check_route.py --level bank_partition --build "$BUILD"
-step top-flow make BUILD="$BUILD" appledore_lsu-place-report appledore_lsu-final
+step top-place make BUILD="$BUILD" appledore_lsu-place-report
 wait "$partition_early"
 step top-early signoff run signoff/appledore_lsu.toml --early "$BUILD/appledore_lsu/results/3_place.def" -D build="$BUILD" --out "$BUILD/ci/so_top_early" &
 top_early=$!
+step top-flow make BUILD="$BUILD" appledore_lsu-final
 step top-route-check python3 scripts/check_route.py --level appledore_lsu --build "$BUILD" --repaired
 
 # The committed feed points must be those of the routed top
@@ -54,15 +56,15 @@ step bump-points diff "$BUILD/appledore_lsu/final/bump_points.toml" signoff/appl
 # Floorplan and scan targets
 step floorplan-check make BUILD="$BUILD" check-floorplan
 
-# The routed netlists against the RTL
-step equivalence make BUILD="$BUILD" bank_partition-equivalence appledore_lsu-equivalence
-
-# Timing, insertion and skew through both levels
+# The routed netlists against the RTL, beside timing, insertion and skew through both levels
+step equivalence make BUILD="$BUILD" bank_partition-equivalence appledore_lsu-equivalence &
+equivalence=$!
 step flat-timing make BUILD="$BUILD" flat-timing
+wait "$equivalence"
 wait "$top_early" "$function_checks"
 
 passed=$(grep -c ' passed ' "$STEPS")
 failed=$(grep -c ' FAILED ' "$STEPS")
 echo "failed steps: $(awk '$2 == "FAILED" {printf "%s ", $1}' "$STEPS")"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]

@@ -137,8 +137,9 @@ and ``--seed 3``, on this run's layout, each with its own ``--out``) have no res
   378 of the top's 1,886 windows, no marker.
 * The third draw, started once more at four jobs after the sign-off's drop analysis, had run 131
   of its 378 windows with no marker when it was stopped, so that the sign-off's last phase had
-  the cores; at that pace it could not have ended in the time left. It stays open: run it alone,
-  at seven jobs (about 1 h 20 min).
+  the cores; at that pace it could not have ended in the time left. It was run again on this
+  layout in run 23 and passed (378 windows, no marker; *Run 23: release runs and the remaining
+  steps on run 22's build*).
 
 Worst paths
 -----------

@@ -287,3 +287,16 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 52,809 / 140,362
      - 12,652 / 118,365
      - `Whole sign-off of the base revision from a clean checkout <022_signoff_base.rst>`_
+   * - 23
+     - both
+     - e28e40f, 0329499 (run 22's build)
+     - release runs: SIGNOFF PASS with ``--release`` at ``bank_partition`` and at the ECO
+       revision's top; the ECO revision's scan shift, the hand-off and the top's third DRC draw
+     - \+8.1 / +15.9 (sign-off, ECO revision's top)
+     - 0
+     - \+3.3 / +9.9 (sign-off, ECO revision's top)
+     - 0
+     - 0
+     - run 22's layouts
+     - run 22's layouts
+     - `Release runs and the remaining steps on run 22's build <023_release.rst>`_

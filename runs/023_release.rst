@@ -115,6 +115,17 @@ found no marker. A memory guard (stop the draw below 4 GB of free memory) watche
 held at most 41.6 GB, 5 minutes into the draw.
 
 
+CI
+--
+
+``.ci/run`` on a clean clone of b5ca288 with an empty home folder, after the partition's release
+run had ended: 14 steps passed, 0 failed, in 23 min 10 s. The CI script now starts the top's
+early checks once the top is placed (``top-place``, 208 s), beside its clock tree and routing
+(``top-flow``, 514 s; ``top-early``, 442 s), and runs equivalence (60 s) beside flat timing
+(62 s). The last CI log before the change, with both in series, took 38 min 48 s on this machine
+under an unrecorded load, so the two times do not measure the change alone.
+
+
 Open
 ----
 

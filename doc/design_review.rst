@@ -118,8 +118,9 @@ which found five more cases.
        overflow the smaller register-file buffer.
      - The threshold of three credits applies to each operation that reserves a beat,
        configuration reads included.
-     - not run yet, because the first ECO is not built. The rule and its test plan are in the
-       specification.
+     - ``test=credits`` of the ECO revision, in which a configuration read, an atomic and shared
+       and global loads each wait with two credits and issue on the third
+       (``scripts/run_eco_bench.sh``, and the bench of the ECO revision's sign-off)
    * - S2
      - A two-entry input queue with a registered ``req_ready`` accepted only one request every other
        cycle.

@@ -300,3 +300,15 @@ the flow's design area (cells and macros). Each run that decided something has a
      - run 22's layouts
      - run 22's layouts
      - `Release runs and the remaining steps on run 22's build <023_release.rst>`_
+   * - 24
+     - appledore_lsu
+     - a03fcd2 (run 22's build)
+     - release run: SIGNOFF PASS with ``--release`` at the base top (30 checks); release 1.0
+     - \+20.2 (sign-off)
+     - 0
+     - \+10.4 (sign-off)
+     - 0
+     - 0
+     - run 22's layouts
+     - run 22's layouts
+     - `The base top's release run, and release 1.0 <024_release_top.rst>`_

@@ -1,8 +1,8 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
-index 6a6c1ea..1be4edf 100644
+index 4d5d6e8..99a6fb5 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -123,8 +123,10 @@ What the L1 must do
+@@ -161,8 +161,10 @@ What the L1 must do
  - Take requests whenever it likes. ``l1req_ready`` may change in any cycle, and the block holds its
    request until it is taken.
  
@@ -58,7 +58,7 @@ index 45c5b1a..33c8241 100644
       - A read returns the state after all earlier requests have issued. ``CREDITS`` may or may not
         include ``wb_credit`` pulses of the last few cycles.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index fae7e02..544da01 100644
+index 5545cea..1d983a2 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -218,7 +218,8 @@ credits) and a free request-queue entry. It allocates the pending entry, whose i
@@ -71,7 +71,7 @@ index fae7e02..544da01 100644
  
  A store group needs a free request-queue entry and, in the base revision, at least one credit (none
  after the first ECO). It allocates the entry with its descriptor (store, id 0, line, and the OR of
-@@ -919,6 +920,11 @@ at three credits and checks that a shared load, an atomic and a configuration re
+@@ -992,6 +993,11 @@ at three credits and checks that a shared load, an atomic and a configuration re
  two credits and issue on the third pulse, that stores issue with none, and that a global load over
  32 lines completes with three. The patched netlist is proven equivalent to the patched RTL.
  

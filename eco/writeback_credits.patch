@@ -1,23 +1,26 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 92a5604..4802a0a 100644
+index 2ac7528..9d46903 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -118,8 +118,8 @@ which found five more cases.
+@@ -118,9 +118,10 @@ which found five more cases.
         overflow the smaller register-file buffer.
       - The threshold of three credits applies to each operation that reserves a beat,
         configuration reads included.
--     - not run yet, because the first ECO is not built. The rule and its test plan are in the
--       specification.
-+     - an assertion in the issue stage on every reservation. The bench's run is to follow the test
-+       plan in the specification.
+-     - ``test=credits`` of the ECO revision, in which a configuration read, an atomic and shared
+-       and global loads each wait with two credits and issue on the third
+-       (``scripts/run_eco_bench.sh``, and the bench of the ECO revision's sign-off)
++     - an assertion in the issue stage on every reservation, and ``test=credits`` of this
++       revision, in which a configuration read, an atomic and shared and global loads each wait
++       with two credits and issue on the third (``scripts/run_eco_bench.sh``, and the bench of the
++       ECO revision's sign-off)
     * - S2
       - A two-entry input queue with a registered ``req_ready`` accepted only one request every other
         cycle.
 diff --git a/doc/integration.rst b/doc/integration.rst
-index b7a7c8b..6a6c1ea 100644
+index 07ab48a..4d5d6e8 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -137,5 +137,7 @@ What the register file must do
+@@ -175,5 +175,7 @@ What the register file must do
  - Accept beats in the order they come. Shared loads, atomics and configuration reads return in
    request order, while a global load returns one beat for each line in the L1's response order.
  
@@ -91,7 +94,7 @@ index c81b156..45c5b1a 100644
       - The counter stays at 127 and the extra credits are lost. This is a protocol error of the
         register file.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index d8a7ca9..fae7e02 100644
+index 4f0863d..5545cea 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -212,17 +212,19 @@ Global accesses
@@ -140,7 +143,7 @@ index d8a7ca9..fae7e02 100644
  Line returns
  ------------
  
-@@ -898,16 +908,16 @@ partitions, the macro placement and the clock tree as they are. New flops join a
+@@ -971,16 +981,16 @@ partitions, the macro placement and the clock tree as they are. New flops join a
  leaf and are stitched into an existing scan chain by the script. The spine's low cell density
  leaves room to place and route them next to the logic they change.
  

@@ -22,10 +22,17 @@ The rules are in ``flow/eco.mk``, which ``flow/flow.mk`` includes, so the whole 
     make eco BUILD=build
 
 Each ECO is named in ``ECO_NAMES`` (``writeback_credits load_sector``) and has a patch of the
-sources, ``eco/NAME.patch``, written by ``git diff`` against the frozen tree. The ECO of a name
-takes the patches up to its own in that order, so ``load_sector`` is both changes together. Its
-logic results go to ``BUILD/eco/NAME`` and its layout to the folder of the same place in
+sources, ``eco/NAME.patch``, written by ``git diff`` against the sources of main. The ECO of a
+name takes the patches up to its own in that order, so ``load_sector`` is both changes together.
+Its logic results go to ``BUILD/eco/NAME`` and its layout to the folder of the same place in
 ``ECO_LAYOUTS``.
+
+The patches apply with no fuzz, so a commit to main that edits a line which a patch also changes
+leaves the ECO revision unbuildable. CI therefore builds both patched copies of the sources (step
+``eco-sources``) and runs the bench of both ECO revisions (step ``eco-bench``), and such a commit
+fails CI. The patch is then computed again on the tip of main: applied with its rejects, the
+rejected hunk merged by hand into the changed line, and written with ``git diff``, keeping what it
+changes of the interface, model, bench and review table.
 
 ======================  ====================================  ====================================
 ECO                     Patch computed against                Layout
@@ -51,7 +58,8 @@ from a new base, remove ``BUILD/eco`` and the two layout folders.
 Target                         Result
 =============================  ===================================================================
 ``eco``                        Every ECO of the chain, with its checks and proofs
-``eco-NAME``                   The ECO's patch, layout and layout check, and both proofs
+``eco-NAME``                   The ECO's patch, layout and layout check, both proofs, and the
+                               frozen check's exceptions (``frozen.toml``)
 ``eco-NAME-sources``           The patched copy of the sources (``src/patched`` lists the patches)
 ``eco-NAME-synth``             The synthesis of that copy for the top, with the stages the proofs
                                read
@@ -71,6 +79,14 @@ The ECO revision has targets of its own for the project's checks, like those of 
 ``signoff/appledore_lsu_eco.toml``, and ``signoff/appledore_lsu_eco1.toml`` signs off the first
 ECO alone. Both share ``signoff/appledore_lsu_eco.settings.toml`` and hold the layout to the base
 top's final DEF (``[frozen]``), except for the cells that the patches remove and the new flop.
+
+Those exceptions are instance names of one build of the base (``_109351_``, ``_138249_`` and
+``_138266_`` in run 22's), so the configurations do not hold them. The chain writes them for
+each ECO from its own patch and those before it, the patch's removed cells and each new flop's
+name as a clock sink, into ``build/eco/NAME/frozen.toml`` (``scripts/eco_frozen.py``, a
+prerequisite of ``eco-NAME``), and the ECO's sign-off configuration includes that file. A base
+laid out again has new instance names, and ``make eco`` on it writes its exceptions anew with no
+configuration edited.
 
 ``ECO_LIMIT`` is the most cells a patch may add (200) and ``ECO_VECTORS`` the number of random
 vectors (4,096). Synthesis runs with four threads (``ECO_SYNTH_THREADS``). The netlist of the
@@ -258,8 +274,8 @@ together add 63 cells and remove 3, and no cell of the base moved.
 
 In ECO 1's wrong netlist the credit check keeps its old function, and the proof finds the
 difference. In ECO 2's the sector select keeps its old function, which shows only after a write of
-``LOAD_SECTOR`` and a line load, and eqcheck ends undecided ("no relation between the registers
-was found"), so ``eco-load_sector-wrong`` fails. The layout checks' three bad copies failed on
+``LOAD_SECTOR`` and a line load, and the equivalence check ends undecided (its message is quoted
+in ``tools/README.rst``, Equivalence), so ``eco-load_sector-wrong`` fails. The layout checks' three bad copies failed on
 both ECOs.
 
 The sign-off command's function, proof and frozen checks (``--only
@@ -309,9 +325,9 @@ Limits
   run 22's build with ECO 2's second point left as it was instead (the read-back of
   ``LOAD_SECTOR`` into ``bc_cfg_value[0]``, written with ``apply_patch`` of
   ``scripts/eco_patch.py`` and proved with the same job, 2 threads) also ended undecided, after
-  1,098 s: the prover found no relation between the registers and asked for the reset to be
-  named. The job names no reset, so that every state is compared, and naming one would change the
-  proof of every level; that is left open.
+  1,098 s, for want of a named reset (``tools/README.rst``, Equivalence). The job names no
+  reset, so that every state is compared, and naming one would change the proof of every level;
+  that is left open.
 - Points are chosen without regard to timing. ECO 1 puts four gate levels (two of them a pair of
   inverters) on a late path, which the layout step can only answer with threshold swaps.
 - New cells keep the sizes of the synthesis, and a new register's clock leaf is not checked for
@@ -319,6 +335,6 @@ Limits
 - The patched copy of the sources uses the project's list of source files, so a file that a patch
   adds is not read.
 - The step runs in Python on one core, about 4 minutes for ECO 1 and 2 minutes for ECO 2.
-- The sign-off configurations name the removed cells and the new flop of this patch, because
-  ``frozen.except`` must match exactly the changes of a layout. A patch that changes must be
-  followed there by hand.
+- The frozen check's exceptions are read from the patches, so they name only what a patch says it
+  removes and the flops it adds. A layout step that changed another base cell would fail the
+  frozen check rather than be excepted, which is the intent; the check then names the cell.

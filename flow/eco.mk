@@ -61,7 +61,7 @@ eco-$(1)-patch: $(ECO_WORK)/$(1)/patch.json
 eco-$(1)-proof: $(ECO_WORK)/$(1)/proof/passed
 eco-$(1)-layout: eco-layout-$(4)
 eco-$(1)-layout-proof: $(BUILD_DIR)/$(4)/equivalence/passed
-eco-$(1): eco-$(1)-proof eco-$(1)-layout eco-$(1)-layout-proof
+eco-$(1): eco-$(1)-proof eco-$(1)-layout eco-$(1)-layout-proof $(ECO_WORK)/$(1)/frozen.toml
 
 # Patched sources, with a design.json of their own for sign-off
 $(ECO_WORK)/$(1)/src/patched: $(2) $(sort $(ECO_TRACKED) $(call eco_patched_files,$(2))) $(PROJECT_DIR)/scripts/eco_design.py
@@ -96,6 +96,12 @@ $(ECO_WORK)/$(1)/patch.json: $(ECO_WORK)/$(1)/start.v $(ECO_WORK)/$(1)/synth/app
 	  --vectors $(ECO_VECTORS) --prefix eco_$(1)_ \
 	  --patch $$@.tmp --netlist $(ECO_WORK)/$(1)/patched.v --wrong-netlist $(ECO_WORK)/$(1)/wrong.v \
 	  --report $(ECO_WORK)/$(1)/patch.rpt
+	mv $$@.tmp $$@
+
+# The frozen check's exceptions for the layout of this ECO, read from its patch and those before
+# it, which its sign-off configuration includes
+$(ECO_WORK)/$(1)/frozen.toml: $(foreach name,$(call eco_upto,$(1),$(ECO_NAMES)),$(ECO_WORK)/$(name)/patch.json) $(PROJECT_DIR)/scripts/eco_frozen.py
+	python3 $(PROJECT_DIR)/scripts/eco_frozen.py $$(foreach patch,$(foreach name,$(call eco_upto,$(1),$(ECO_NAMES)),$(ECO_WORK)/$(name)/patch.json),--patch $$(patch)) --out $$@.tmp
 	mv $$@.tmp $$@
 
 # Proof of the patched netlist against the patched sources

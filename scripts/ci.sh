@@ -28,8 +28,12 @@ step() {
     tail -n 1 "$BUILD/ci/$name.log"
 }
 
-# Locked limits
+# Locked limits and bench
 step lock signoff lock
+
+# The ECO revisions' sources: each ECO's patch, with those before it, still applies to the sources
+# of main (the first step of the ECO chain)
+step eco-sources make BUILD="$BUILD" eco-writeback_credits-sources eco-load_sector-sources
 
 # Function: design rules, bench, coverage and mutants at both levels, beside the partition's flow
 (
@@ -67,4 +71,4 @@ passed=$(grep -c ' passed ' "$STEPS")
 failed=$(grep -c ' FAILED ' "$STEPS")
 echo "failed steps: $(awk '$2 == "FAILED" {printf "%s ", $1}' "$STEPS")"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]

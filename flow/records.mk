@@ -2,7 +2,8 @@
 #
 #   make -f flow/records.mk records BUILD=/path/to/build RECORDS=/path/to/records
 #
-# The tables go to RECORDS, the pictures to doc/images. The build is only read. flow.mk is not
+# The tables go to RECORDS, the pictures to doc/images. records-repair sorts the repair and hold
+# cells of both levels by what they serve. The build is only read. flow.mk is not
 # included, so that nothing here can start the layout flow again, and the LEF lists below repeat
 # its own.
 
@@ -56,6 +57,39 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call record_rules,$(level))))
 
 $(RECORDS)/appledore_lsu.units: $(RECORDS)/appledore_lsu_cells.rst
+
+# Repair and hold cells by the nets that they serve (scripts/repair_analysis.py), and the worst hold
+# path through each hold cell at each corner on the final parasitics, with its clock latencies
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+slow_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2*.lib*))
+fast_LIBS := $(filter-out %_250407.lib.gz,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_FF_nldm_2*.lib*)))
+bank_partition_slow_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x32.lib
+bank_partition_fast_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x32.lib
+appledore_lsu_slow_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(BUILD_DIR)/bank_partition/views/bank_partition_slow.lib
+appledore_lsu_fast_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(BUILD_DIR)/bank_partition/views/bank_partition_fast.lib
+
+.PHONY: records-repair
+records-repair: $(foreach level,$(LEVELS),$(RECORDS)/$(level)_hold.txt)
+
+define repair_rules
+$(RECORDS)/$(1)_repair.txt $(RECORDS)/$(1)_repair.json $(RECORDS)/$(1)_hold_cells.txt &: \
+    $(BUILD_DIR)/$(1)/final/$(1).def $(PROJECT_DIR)/scripts/repair_analysis.py
+	mkdir -p $(RECORDS)
+	python3 $(PROJECT_DIR)/scripts/repair_analysis.py --def $$< --lef $$(filter-out %tech_1x_201209.lef,$$($(1)_LEFS)) \
+	  --json $(RECORDS)/$(1)_repair.json --hold-cells $(RECORDS)/$(1)_hold_cells.txt > $(RECORDS)/$(1)_repair.txt
+
+$(RECORDS)/$(1)_hold_%.tsv: $(RECORDS)/$(1)_hold_cells.txt $(BUILD_DIR)/$(1)/final/$(1).odb $(SCRIPTS)/hold_analysis.tcl
+	SIGNOFF_MODE=func ANALYSIS_LIBS="$$($$*_LIBS) $$($(1)_$$*_MACRO_LIBS)" ANALYSIS_DB=$(BUILD_DIR)/$(1)/final/$(1).odb \
+	ANALYSIS_SDC=$(PROJECT_DIR)/constraints/$(1).sdc ANALYSIS_SPEF=$(BUILD_DIR)/$(1)/final/$(1).spef \
+	ANALYSIS_PINS=$$< ANALYSIS_OUT=$$@.tmp \
+	  $(OPENROAD_EXE) -exit -threads $(RECORD_THREADS) $(SCRIPTS)/hold_analysis.tcl > $(RECORDS)/$(1)_hold_$$*.log 2>&1
+	mv $$@.tmp $$@
+
+$(RECORDS)/$(1)_hold.txt: $(RECORDS)/$(1)_hold_fast.tsv $(RECORDS)/$(1)_hold_slow.tsv $(PROJECT_DIR)/scripts/hold_summary.py
+	python3 $(PROJECT_DIR)/scripts/hold_summary.py fast=$(RECORDS)/$(1)_hold_fast.tsv slow=$(RECORDS)/$(1)_hold_slow.tsv > $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call repair_rules,$(level))))
 
 # A placed cell of a name that no rule knows, or of a master that its class can't hold, must stop
 # the tables with both named.

@@ -312,3 +312,15 @@ the flow's design area (cells and macros). Each run that decided something has a
      - run 22's layouts
      - run 22's layouts
      - `The base top's release run, and release 1.0 <024_release_top.rst>`_
+   * - 26
+     - both
+     - b185df7 (run 22's layouts)
+     - analysis of the repair and hold cells, and trials to global route
+     - run 22's
+     -
+     - run 22's
+     -
+     -
+     - 105,230 repair and hold cells
+     - run 22's
+     - `Where the repair and hold cells come from <026_repair_analysis.rst>`_

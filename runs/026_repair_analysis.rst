@@ -160,6 +160,21 @@ global route. Cell counts are repair plus hold cells of the level.
      - minimum input delay 60 ps from the register leaf instead of 20 ps
      - hold cells at global route 1,041 against 2,581 (-1,540 a copy, -6,160 over the block);
        repair buffers 9,614 against 9,703; setup +17.35 ps and hold +9.03 ps as before
+   * - T7
+     - top
+     - hold repaired only at global route, not after the tree
+     - 12,558 hold cells against 10,708; the repair on global routes overshoots as much; worse
+   * - T8
+     - partition
+     - T4, and the SRAMs clocked at the registers' mean arrival instead of 15 ps after it
+     - 617 hold cells and 9,876 repair buffers against T4's 1,041 and 9,614 (-162 a copy), setup
+       +11.42 ps against +17.35 ps; not worth its setup
+   * - T9
+     - top
+     - the nets between the spine and the partitions' pins held to M5 to M7 (the router's own
+       setting, ``tools/README.rst``)
+     - as many repair cells after placement and 1,047 more after the tree (12,562 added, 8,018
+       hold cells); global route ended with 72 tracks of overflow on 72 gcell edges; rejected
 
 What this points to
 -------------------
@@ -167,14 +182,16 @@ What this points to
 * The partition's minimum input delay should follow what the top delivers, with the top's hold
   check into the partition's timing view holding it there. T4 alone takes 6,160 cells off the
   block, and the top's 84 ps of hold into the partitions can carry the difference.
-* The top's input hold cells pay a fixed need with coarse cells, repaired twice on estimates that
-  read these paths 20 to 25 ps tight. Repairing hold once, on global routes, and aiming at the
-  need rather than 10 ps over it, addresses the overshoot. The locked minimum input delay of zero
-  stays.
+* The top's input hold cells pay a fixed need with coarse cells, and the repair overshoots its
+  aim by about 25 ps whether it runs after the tree or on global routes (T7), so repairing later
+  does not help. The flow's 10 ps hold margin and the cells that hold repair may use are what is
+  left to weigh. The locked minimum input delay of zero stays.
 * The spine's repeaters are the repair's answer to 300 um nets driven by single flops. Their slack
-  says that far fewer would do. Routing those nets on M6 and M7, where the resistance is half,
-  and driving each broadcast from one register copy for each pair of partitions are the
-  structural answers; neither has been tried yet.
+  says that far fewer would do, but neither the placement's repair (T1), nor the repair's own
+  settings (T2, T5), nor the upper layers (T9, which the spine cannot hold) bring the count down.
+  The structural answer left is in the RTL and floorplan: a copy of each broadcast register for
+  each pair of partitions, placed between the pair's pin edges, so that each copy drives two pins
+  over half the distance. It changes the architecture and is reviewed first.
 * ``scan_en`` needs its own timing in shift mode, as its 1,724 cells a level show.
 
 Not done here: a layout with any of these changes beyond global route, and sign-off of one.

@@ -125,7 +125,10 @@ Partition
   registers that launch into them (the partition's SRAM clock aim of 15 ps after the registers'
   mean, which buys write-data setup).
 * The partition's repair buffers are spread over its own logic: the crossbar from 32 lanes to
-  8 banks (1,756), each bank's logic (2,658) and wide fan-outs inside the banks (900).
+  8 banks (1,756), each bank's logic (2,658) and wide fan-outs inside the banks (900). They too
+  have slack to spare: sampled sinks of these trees have a median setup slack of +181 ps
+  (crossbar), +102 ps (a bank's logic) and +131 ps (fan-outs in the banks) at the slow corner, and
+  the least was +30 ps, against the partition's worst path of +8.1 ps.
 
 Trials
 ------
@@ -173,8 +176,9 @@ global route. Cell counts are repair plus hold cells of the level.
      - top
      - the nets between the spine and the partitions' pins held to M5 to M7 (the router's own
        setting, ``tools/README.rst``)
-     - as many repair cells after placement and 1,047 more after the tree (12,562 added, 8,018
-       hold cells); global route ended with 72 tracks of overflow on 72 gcell edges; rejected
+     - as many repair cells after placement, about 1,000 more after the tree (12,562 added for
+       11,585 taken out) and 8,018 hold cells; global route ended with 72 tracks of overflow on 72
+       gcell edges; rejected
 
 What this points to
 -------------------

@@ -179,6 +179,19 @@ global route. Cell counts are repair plus hold cells of the level.
      - as many repair cells after placement, about 1,000 more after the tree (12,562 added for
        11,585 taken out) and 8,018 hold cells; global route ended with 72 tracks of overflow on 72
        gcell edges; rejected
+   * - T10
+     - top
+     - before global placement, one repeater (BUFx6f) for each side of the spine on each broadcast
+       net that feeds partition pins alone (1,545 nets), and one in front of the top cells on each
+       return net of four sinks or fewer (4,480 nets); these 7,566 repeaters and their nets held
+       from repair
+     - after the tree 30,397 repair cells with the planned ones against 45,685; but global route
+       ended with 32,335 tracks of overflow and setup at -482 ps, since the placer heaped the
+       repeaters near their sinks' centres (804 in one 20 by 40 um bin); rejected as drawn
+   * - T10b
+     - top
+     - T10 on the broadcast nets alone (3,086 repeaters)
+     - 34,388 tracks of overflow and setup at -1,104 ps at global route; rejected
 
 What this points to
 -------------------
@@ -193,9 +206,11 @@ What this points to
 * The spine's repeaters are the repair's answer to 300 um nets driven by single flops. Their slack
   says that far fewer would do, but neither the placement's repair (T1), nor the repair's own
   settings (T2, T5), nor the upper layers (T9, which the spine cannot hold) bring the count down.
-  The structural answer left is in the RTL and floorplan: a copy of each broadcast register for
-  each pair of partitions, placed between the pair's pin edges, so that each copy drives two pins
-  over half the distance. It changes the architecture and is reviewed first.
+  A repeater plan drawn by the flow and held from repair cuts the count by a third (T10), so the
+  repair's own repeaters are the excess, but a plan needs places for its repeaters spread along
+  the pin edges, not left to the placer. The structural answer in the RTL is a copy of each
+  broadcast register for each pair of partitions, placed between the pair's pin edges, so that each
+  copy drives two pins over half the distance. It changes the architecture and is reviewed first.
 * ``scan_en`` needs its own timing in shift mode, as its 1,724 cells a level show.
 
 Not done here: a layout with any of these changes beyond global route, and sign-off of one.

@@ -192,6 +192,11 @@ global route. Cell counts are repair plus hold cells of the level.
      - top
      - T10 on the broadcast nets alone (3,086 repeaters)
      - 34,388 tracks of overflow and setup at -1,104 ps at global route; rejected
+   * - T11
+     - partition
+     - T4, and timing-driven global placement keeps none of its repairs (as T1)
+     - 12,848 repair cells after the tree against T4's 9,641, and global route failed with 7,767
+       nets to cross an edge beside two bank SRAMs that has 6,745 tracks; rejected
 
 What this points to
 -------------------

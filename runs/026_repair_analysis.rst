@@ -6,7 +6,7 @@ Of the block's 351,858 placed standard cells, 105,230 are repair buffers and inv
 cells (run 21's records): 9,703 and 2,581 in each partition, 45,386 and 10,708 in the top. This
 run sorts them by the nets and paths that they serve, on the routed layouts of run 22 (the clean
 ``make signoff`` of 6e37f97), before anything is changed. It also
-records four trials that the analysis suggested, each judged at placement or global route in a
+records the trials that the analysis suggested, each judged at placement or global route in a
 build of its own. Nothing here has changed the committed design or flow.
 
 How it was measured
@@ -163,23 +163,23 @@ global route. Cell counts are repair plus hold cells of the level.
      - minimum input delay 60 ps from the register leaf instead of 20 ps
      - hold cells at global route 1,041 against 2,581 (-1,540 a copy, -6,160 over the block);
        repair buffers 9,614 against 9,703; setup +17.35 ps and hold +9.03 ps as before
-   * - T7
+   * - T6
      - top
      - hold repaired only at global route, not after the tree
      - 12,558 hold cells against 10,708; the repair on global routes overshoots as much; worse
-   * - T8
+   * - T7
      - partition
      - T4, and the SRAMs clocked at the registers' mean arrival instead of 15 ps after it
      - 617 hold cells and 9,876 repair buffers against T4's 1,041 and 9,614 (-162 a copy), setup
        +11.42 ps against +17.35 ps; not worth its setup
-   * - T9
+   * - T8
      - top
      - the nets between the spine and the partitions' pins held to M5 to M7 (the router's own
        setting, ``tools/README.rst``)
      - as many repair cells after placement, about 1,000 more after the tree (12,562 added for
        11,585 taken out) and 8,018 hold cells; global route ended with 72 tracks of overflow on 72
        gcell edges; rejected
-   * - T10
+   * - T9
      - top
      - before global placement, one repeater (BUFx6f) for each side of the spine on each broadcast
        net that feeds partition pins alone (1,545 nets), and one in front of the top cells on each
@@ -188,11 +188,11 @@ global route. Cell counts are repair plus hold cells of the level.
      - after the tree 30,397 repair cells with the planned ones against 45,685; but global route
        ended with 32,335 tracks of overflow and setup at -482 ps, since the placer heaped the
        repeaters near their sinks' centres (804 in one 20 by 40 um bin); rejected as drawn
-   * - T10b
+   * - T9b
      - top
-     - T10 on the broadcast nets alone (3,086 repeaters)
+     - T9 on the broadcast nets alone (3,086 repeaters)
      - 34,388 tracks of overflow and setup at -1,104 ps at global route; rejected
-   * - T11
+   * - T10
      - partition
      - T4, and timing-driven global placement keeps none of its repairs (as T1)
      - 12,848 repair cells after the tree against T4's 9,641, and global route failed with 7,767
@@ -205,13 +205,13 @@ What this points to
   check into the partition's timing view holding it there. T4 alone takes 6,160 cells off the
   block, and the top's 84 ps of hold into the partitions can carry the difference.
 * The top's input hold cells pay a fixed need with coarse cells, and the repair overshoots its
-  aim by about 25 ps whether it runs after the tree or on global routes (T7), so repairing later
+  aim by about 25 ps whether it runs after the tree or on global routes (T6), so repairing later
   does not help. The flow's 10 ps hold margin and the cells that hold repair may use are what is
   left to weigh. The locked minimum input delay of zero stays.
 * The spine's repeaters are the repair's answer to 300 um nets driven by single flops. Their slack
   says that far fewer would do, but neither the placement's repair (T1), nor the repair's own
-  settings (T2, T5), nor the upper layers (T9, which the spine cannot hold) bring the count down.
-  A repeater plan drawn by the flow and held from repair cuts the count by a third (T10), so the
+  settings (T2, T5), nor the upper layers (T8, which the spine cannot hold) bring the count down.
+  A repeater plan drawn by the flow and held from repair cuts the count by a third (T9), so the
   repair's own repeaters are the excess, but a plan needs places for its repeaters spread along
   the pin edges, not left to the placer. The structural answer in the RTL is a copy of each
   broadcast register for each pair of partitions, placed between the pair's pin edges, so that each

@@ -266,9 +266,9 @@ the flow's design area (cells and macros). Each run that decided something has a
      - both
      - 2d4e752
      - sign-off (the top's killed out of memory)
-     - \+8.1 / +20.2 (sign-off)
+     - \+8.1 / \+20.2 (sign-off)
      - 0
-     - \+3.3 / +10.4 (sign-off)
+     - \+3.3 / \+10.4 (sign-off)
      - 0
      - 0
      - 52,809 / 140,362
@@ -279,9 +279,9 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 6e37f97
      - sign-off: SIGNOFF PASS at both levels of the base revision, and at the ECO revision's
        top on the same build (a first attempt killed out of memory)
-     - \+8.1 / +20.2 (sign-off)
+     - \+8.1 / \+20.2 (sign-off)
      - 0
-     - \+3.3 / +10.4 (sign-off)
+     - \+3.3 / \+10.4 (sign-off)
      - 0
      - 0
      - 52,809 / 140,362
@@ -292,9 +292,9 @@ the flow's design area (cells and macros). Each run that decided something has a
      - e28e40f, 0329499 (run 22's build)
      - release runs: SIGNOFF PASS with ``--release`` at ``bank_partition`` and at the ECO
        revision's top; the ECO revision's scan shift, the hand-off and the top's third DRC draw
-     - \+8.1 / +15.9 (sign-off, ECO revision's top)
+     - \+8.1 / \+15.9 (sign-off, ECO revision's top)
      - 0
-     - \+3.3 / +9.9 (sign-off, ECO revision's top)
+     - \+3.3 / \+9.9 (sign-off, ECO revision's top)
      - 0
      - 0
      - run 22's layouts
@@ -312,6 +312,20 @@ the flow's design area (cells and macros). Each run that decided something has a
      - run 22's layouts
      - run 22's layouts
      - `The base top's release run, and release 1.0 <024_release_top.rst>`_
+   * - 25
+     - both
+     - b185df7
+     - ``make signoff`` from a clean checkout, in progress: SIGNOFF PASS at ``bank_partition``
+       (27 checks) and at ``appledore_lsu`` (28 checks), figures equal to run 22's; the ECO
+       revision's sign-off, its scan shift and the hand-off to come
+     - \+8.1 / \+20.2 (sign-off)
+     - 0
+     - \+3.3 / \+10.4 (sign-off)
+     - 0
+     - 0
+     - 52,809 / 140,622
+     - run 22's
+     - `Release 1.0.1, both revisions rebuilt from main <025_release_1_0_1.rst>`_
    * - 26
      - both
      - b185df7 (run 22's layouts)

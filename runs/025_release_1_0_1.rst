@@ -91,11 +91,37 @@ before::
 
     except = ["_109351_", "_138249_", "_138266_", "u_issue.u_config.load_sector*"]
 
-Still to run
-------------
+The ECO revision, resumed
+-------------------------
 
-The ECO revision's sign-off (about three hours at the top's pace), its scan shift and the
-hand-off did not fit in the time left. The ECO revision's sign-off started as the script's next
-step at 17:12 and was stopped at once with the script, so ``steps.txt`` ends with
-``appledore_lsu passed 11117``. They resume on this run's build with the commands of
-``scripts/signoff.sh``, and release 1.0.1 is named once they pass.
+The script was stopped at 17:12, as the ECO revision's sign-off began, so ``steps.txt`` then
+ended with ``appledore_lsu passed 11117``. The last three steps ran from 17:42 to 21:48 on this
+run's build in the same clone of b185df7, with the commands of ``scripts/signoff.sh``, each
+appending its line to ``steps.txt``::
+
+    appledore_lsu_eco passed 12240    eco-scan-shift passed 2396    handoff passed 96
+
+::
+
+    SIGNOFF PASS appledore_lsu-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``--record`` left ``runs/signoff.csv`` unchanged, so every recorded figure of the ECO revision
+equals run 23's: setup +15.9 ps (SS), hold +9.9 ps (FF), 324.34 mW, static drop 1.78% VDD and
+1.95% VSS, 63 cells added, 3 removed, 39 resized and none moved. The ECO revision's scan shift
+passed through all eight chains (5,695 or 5,696 flops each, through the four partitions), and
+``make handoff`` collected both revisions (48 files and a manifest). ``steps.txt`` now holds all
+18 steps of ``scripts/signoff.sh``, each passed, and the clone's ``git status`` stayed clean. Its
+line ``eco-equivalence passed 0`` took no time because the ECO chain in ``eco-layout`` had
+already proved both ECO layouts equal to their patched RTL, so make had nothing left to run. With
+every step passed, release 1.0.1 is b185df7 with this run's build.
+
+CI on d7b0ecc
+-------------
+
+CI on d7b0ecc, the commit that recorded the first part of this run, failed after 1,428 s with 11
+steps passed and 5 failed, all for a full disk: the top's detailed route could not write its
+database (``No space left on device``), so the top's route check, the bump points and flat timing
+had no input, and equivalence ran out of room for its proof. Build folders outside the checkout
+had filled the machine's disk: run 22's build, two earlier CI clones and three trial worktrees of
+run 26 were removed, which left 82 GB free, and this run's clone was kept. The commits after
+d7b0ecc change only the README and the run records.

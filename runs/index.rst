@@ -315,9 +315,9 @@ the flow's design area (cells and macros). Each run that decided something has a
    * - 25
      - both
      - b185df7
-     - ``make signoff`` from a clean checkout, in progress: SIGNOFF PASS at ``bank_partition``
-       (27 checks) and at ``appledore_lsu`` (28 checks), figures equal to run 22's; the ECO
-       revision's sign-off, its scan shift and the hand-off to come
+     - ``make signoff`` from a clean checkout, every step passed: SIGNOFF PASS at
+       ``bank_partition`` (27 checks), ``appledore_lsu`` (28 checks) and ``appledore_lsu-eco``
+       (29 checks), figures equal to run 22's; release 1.0.1
      - \+8.1 / \+20.2 (sign-off)
      - 0
      - \+3.3 / \+10.4 (sign-off)
@@ -338,3 +338,15 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 105,230 repair and hold cells
      - run 22's
      - `Where the repair and hold cells come from <026_repair_analysis.rst>`_
+   * - 27
+     - both
+     - d7b0ecc with afb34a7, b9c24ee and 70baa65 (branch ``hold-at-cause``, now f54396a)
+     - hold at its cause, trials to global route, and both levels laid out to GDS
+     - \+21.1 / \+25.9 (sign-off slack check); \+7.0 (flat)
+     - 0
+     - \+6.8 / \+6.8 (sign-off slack check); \+8.2 (flat)
+     - 0
+     - 0
+     - 94,007 repair and hold cells
+     - 12,543 / 117,723
+     - `Hold cells cut at their cause, and the repair buffers tried <027_hold_at_cause.rst>`_

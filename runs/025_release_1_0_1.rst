@@ -124,4 +124,5 @@ database (``No space left on device``), so the top's route check, the bump point
 had no input, and equivalence ran out of room for its proof. Build folders outside the checkout
 had filled the machine's disk: run 22's build, two earlier CI clones and three trial worktrees of
 run 26 were removed, which left 82 GB free, and this run's clone was kept. The commits after
-d7b0ecc change only the README and the run records.
+d7b0ecc change only the README and the run records. A CI run on a clean clone of 72e92dd with an
+empty home folder then passed: 16 steps passed, 0 failed, in 24 min 36 s.

@@ -46,6 +46,7 @@ module address_matrix
   logic              sub_word;
   logic [1:0]        access_size;
   logic [LANES-1:0]  lanes_d;
+  logic [LANES-1:0]  lane_writes;
   logic              previous_cas_operand_q;
   logic [WARP_W-1:0] previous_warp_q;
 
@@ -115,7 +116,7 @@ module address_matrix
   // of the cycle, and not the decode above, which waits for the op to come through the select.
   assign global_op = global_class;
   assign lane_op   = lane_class;
-  assign lanes_d   = (entry_present & lane_op) ? mask : '0;
+  assign lanes_d   = (entry_present & lane_op) ? (mask & lane_writes) : '0;
 
   // Starting lane group
   // A global load groups lines over the whole warp, because its passes come later with the line
@@ -198,6 +199,20 @@ module address_matrix
       end
       cleared_enable[lane] = raw_enable[lane] & ~overwritten;
     end
+  end
+
+  // Store lanes left with no byte
+  // With two lane groups a store lane whose bytes a later group writes again takes no pass at all,
+  // because a full-word pass writes the whole word and a reset between the groups' passes would
+  // leave zeros in it. Its line group then also sends no line request.
+  if (LANE_GROUPS > 1) begin : g_lane_writes
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_writes[lane] = ~(shared_store | decoded.global_store) | (cleared_enable[lane] != '0);
+      end
+    end
+  end else begin : g_all_lanes_write
+    assign lane_writes = '1;
   end
 
   always_comb begin

@@ -283,6 +283,7 @@ module issue_stage
   logic                instruction_done;
   logic                group_advance;
   logic                take_return;
+  logic                line_group_op;
 
   assign issue_enable = rst_q1_n & rst_q2_n;
   assign global_op    = instruction.global_load | instruction.global_store;
@@ -292,7 +293,8 @@ module issue_stage
   assign resource_ok = ~(global_op & pending_any)
                      | (rq_free & (pt_free_valid | instruction.global_store));
 
-  assign head_go = issue_enable & compared & ~return_open_q & credit_ok & bubble_ok & resource_ok;
+  assign head_go = issue_enable & compared & (~return_open_q | line_group_op) & credit_ok
+                 & bubble_ok & resource_ok;
 
   assign head_pass       = head_go & pending_any
                          & (instruction.sram_pass | instruction.cas_operand
@@ -310,7 +312,9 @@ module issue_stage
   // The head keeps priority. A return takes the broadcast register when the head cannot issue or
   // issues a global load group, which sends nothing to the partitions, and never inside a partly
   // issued shared instruction. With two lane groups a return needs two passes, and the second
-  // one keeps the slot so that its beat is not split.
+  // one keeps the slot so that its beat is not split; a global load group can issue beside it.
+  // A two-pass return does not start while an instruction that sends passes is being compared
+  // for the slot, since its second pass would hold that instruction back a cycle.
   logic [GROUP_W-1:0] return_group_q;
   logic [GROUP_W-1:0] return_first_group;
   logic [GROUP_W-1:0] return_group;
@@ -336,14 +340,21 @@ module issue_stage
     end
   end
 
-  logic line_group_op;
   logic shared_started;
+  logic compare_line_group;
+  logic head_next_passes;
 
   assign line_group_op  = instruction.global_load & ~instruction.metadata_beat;
   assign shared_started = started_q & ~global_op;
 
+  // The instruction that holds the slot in the next cycle, when it is the one being compared
+  assign compare_line_group = (compare_op == OP_LOAD_GLOBAL | compare_op == OP_LOAD_GLOBAL_SIGNED)
+                            & (compare_mask != '0);
+  assign head_next_passes   = load_compare & compare_present & ~compare_line_group;
+
   assign take_return    = issue_enable & ret_valid
-                        & (return_open_q | (~shared_started & (~head_go | line_group_op)));
+                        & (return_open_q | (~shared_started & (~head_go | line_group_op)
+                                            & ~(return_more & head_next_passes)));
   assign ret_take       = take_return & ~return_more;
 
   // A return that is offered and refused holds req_ready low from the next cycle, so the queue
@@ -540,7 +551,9 @@ module issue_stage
 
   // Byte and half-word store data are repeated across the word, which puts every byte at its
   // own offset. The byte enables pick the copy that is written. A line return uses only the hit
-  // bits, the banks and the line, so its rows and data are left as the head's.
+  // bits, the banks and the line, so its rows and data are left as the head's. An operand pass
+  // goes to every partition whatever its lanes' addresses: each partition keeps a compare
+  // register for every lane, and a lane's CAS reads the one in the partition of its own address.
   always_comb begin
     hit_d            = '0;
     row_d            = '0;
@@ -559,7 +572,8 @@ module issue_stage
           lane = group * L + slot;
           for (int partition = 0; partition < PARTITIONS; partition++) begin
             hit_d[partition*L + slot] |= head_pass & head_hit[lane]
-                                       & (lane_slot[lane][4:3] == 2'(partition));
+                                       & (instruction.cas_operand
+                                          | (lane_slot[lane][4:3] == 2'(partition)));
           end
           head_bank[slot]               = lane_slot[lane][2:0];
           row_d[ROW_W*slot +: ROW_W]    = lane_row[lane];

@@ -12,7 +12,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=conflicts", "+test=atomics", "+test=global_loads",
                  "+test=global_stores", "+test=credits", "+test=config", "+test=reset",
-                 "+test=line_priority", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=line_priority", "+test=response_rate", "+test=random +seed=1",
+                 "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsu_model_pkg.sv",

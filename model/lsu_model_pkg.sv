@@ -4,7 +4,6 @@ package lsu_model_pkg;
   // Sizes
   localparam int LANES = 32;
   localparam int BANKS = 32;
-  localparam int PARTITIONS = 4;
   localparam int WORDS = 16384;
   localparam int CREDIT_LIMIT = 127;
 
@@ -157,10 +156,6 @@ package lsu_model_pkg;
 
   function automatic int row_of(logic [39:0] address);
     return int'(address[15:7]);
-  endfunction
-
-  function automatic int partition_of(logic [39:0] address);
-    return int'(address[6:5]);
   endfunction
 
   function automatic string request_kind(bit store);
@@ -333,7 +328,6 @@ package lsu_model_pkg;
     int seq;
     int word;
     bit compare;
-    int partition;
     int lane;
     candidate_t prior [$];
   endclass
@@ -447,8 +441,11 @@ package lsu_model_pkg;
   // beat arrives, and the values it read then settle any word that the model holds more than one value for.
   class lsu_model;
     shared_memory memory;
-    logic [31:0] compare_value [PARTITIONS][LANES];
-    bit compare_known [PARTITIONS][LANES];
+
+    // Compare values by lane number. An operand's addresses play no part, so a CAS lane compares against
+    // the value last loaded for its lane wherever that operand pointed.
+    logic [31:0] compare_value [LANES];
+    bit compare_known [LANES];
 
     // Lanes carried by one pass, 32 or 16, as the block was built
     int lanes_per_pass;
@@ -495,11 +492,9 @@ package lsu_model_pkg;
     function new();
       memory = new();
       lanes_per_pass = LANES;
-      for (int partition = 0; partition < PARTITIONS; partition++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          compare_value[partition][lane] = '0;
-          compare_known[partition][lane] = 0;
-        end
+      for (int lane = 0; lane < LANES; lane++) begin
+        compare_value[lane] = '0;
+        compare_known[lane] = 0;
       end
       next_seq = 0;
       confirmed_seq = -1;
@@ -556,10 +551,29 @@ package lsu_model_pkg;
       return count;
     endfunction
 
+    // Store lanes that keep a byte. With two lane groups a store lane whose bytes higher lanes all
+    // write again takes no pass and joins no line group.
+    function logic [31:0] writing_lanes(lsu_request request);
+      logic [31:0] lanes = request.mask;
+      if (lanes_per_pass == LANES || !(request.op inside {OP_STORE_SHARED, OP_STORE_GLOBAL})) return lanes;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [3:0] bytes = access_bytes(request.size, request.address[lane][1:0]);
+        for (int higher = lane + 1; higher < LANES; higher++) begin
+          if (request.mask[higher] && word_index(request.address[higher]) == word_index(request.address[lane])
+              && (request.op == OP_STORE_SHARED
+                  || request.address[higher][39:16] == request.address[lane][39:16])) begin
+            bytes &= ~access_bytes(request.size, request.address[higher][1:0]);
+          end
+        end
+        if (bytes == 0) lanes[lane] = 0;
+      end
+      return lanes;
+    endfunction
+
     function int group_passes(lsu_request request, bit per_lane);
       int count = 0;
       for (int group = 0; group < LANES / lanes_per_pass; group++) begin
-        count += shared_passes(request, per_lane, group_lanes(group));
+        count += shared_passes(request, per_lane, group_lanes(group) & writing_lanes(request));
       end
       return count;
     endfunction
@@ -589,7 +603,7 @@ package lsu_model_pkg;
     // Line groups in issue order: the lowest pending lane leads, its line's lanes follow. A store
     // takes one lane group after the other, a load its whole mask at once.
     function void line_groups(lsu_request request, ref logic [31:0] groups [$]);
-      logic [31:0] left = request.mask;
+      logic [31:0] left = writing_lanes(request);
       groups.delete();
       while (left != 0) begin
         int leader = lowest_lane(left);
@@ -715,7 +729,7 @@ package lsu_model_pkg;
         OP_STORE_SHARED: begin
           if (request.mask != 0) begin
             int count = group_passes(request, 0);
-            int groups = groups_used(request.mask);
+            int groups = groups_used(writing_lanes(request));
             add_count(passes, count, count);
             add_count(conflict_passes, count - groups, count - groups);
             store_shared(request, 0);
@@ -725,15 +739,13 @@ package lsu_model_pkg;
           if (request.mask != 0) add_count(passes, 0, groups_used(request.mask));
           for (int lane = 0; lane < LANES; lane++) begin
             if (request.mask[lane]) begin
-              int partition = partition_of(request.address[lane]);
               journal_entry entry = new();
               entry.seq = request.seq;
               entry.compare = 1;
-              entry.partition = partition;
               entry.lane = lane;
               journal.push_back(entry);
-              compare_value[partition][lane] = request.data[lane];
-              compare_known[partition][lane] = 1;
+              compare_value[lane] = request.data[lane];
+              compare_known[lane] = 1;
             end
           end
         end
@@ -931,7 +943,6 @@ package lsu_model_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         if (request.mask[lane]) begin
           int word = word_index(request.address[lane]);
-          int partition = partition_of(request.address[lane]);
           logic [31:0] old = beat.data[lane];
           string held = memory.show(word);
           if (memory.bytes_known(word, 4'b1111)) lanes_exact++;
@@ -943,14 +954,14 @@ package lsu_model_pkg;
           end
           if ($isunknown(old)) begin
             memory.forget(word);
-          end else if (request.op == OP_ATOMIC_CAS && !compare_known[partition][lane]) begin
+          end else if (request.op == OP_ATOMIC_CAS && !compare_known[lane]) begin
             candidate_t swapped = '{value: request.data[lane], known: 4'b1111};
             candidate_t either [$];
             either.push_back(swapped);
             memory.merge(word, either);
           end else begin
             memory.set_word(word, atomic_result(request.op, old, request.data[lane],
-                                                compare_value[partition][lane]));
+                                                compare_value[lane]));
           end
         end
       end
@@ -1009,6 +1020,9 @@ package lsu_model_pkg;
       end
       if (store) begin
         if (id !== 6'd0) return $sformatf("L1 store request with id %0d, expected 0", id);
+        if (byte_enable === '0) begin
+          return $sformatf("L1 store line %09h enables no byte (%s)", line, expected.describe());
+        end
         if (byte_enable !== expected.byte_enable) begin
           return $sformatf("L1 store line %09h byte enables %032h, expected %032h (%s)", line, byte_enable,
                            expected.byte_enable, expected.describe());
@@ -1094,7 +1108,7 @@ package lsu_model_pkg;
       foreach (journal[index]) begin
         journal_entry entry = journal[index];
         if (entry.seq > confirmed_seq) begin
-          if (entry.compare) compare_known[entry.partition][entry.lane] = 0;
+          if (entry.compare) compare_known[entry.lane] = 0;
           else memory.merge(entry.word, entry.prior);
         end
       end
@@ -1110,7 +1124,7 @@ package lsu_model_pkg;
           end
         end else if (request.op == OP_CAS_OPERAND) begin
           for (int lane = 0; lane < LANES; lane++) begin
-            if (request.mask[lane]) compare_known[partition_of(request.address[lane])][lane] = 0;
+            if (request.mask[lane]) compare_known[lane] = 0;
           end
         end
       end

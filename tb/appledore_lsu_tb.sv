@@ -354,8 +354,13 @@ module appledore_lsu_tb;
     function lsu_request cas_operand(lsu_request swap, logic [31:0] compare [LANES]);
       lsu_request operand = new(OP_CAS_OPERAND, swap.size, swap.mask);
       operand.warp = swap.warp;
+
+      // The block ignores an operand's addresses, so half of its lanes point anywhere
       for (int lane = 0; lane < LANES; lane++) begin
-        operand.address[lane] = swap.address[lane];
+        bit elsewhere = chance(50);
+        logic [31:0] low = random32();
+        logic [7:0] high = 8'(random32());
+        operand.address[lane] = elsewhere ? {high, low} : swap.address[lane];
         operand.data[lane] = compare[lane];
       end
       return operand;
@@ -894,7 +899,7 @@ module appledore_lsu_tb;
     l1_latency_max = 4;
     stimulus.line_list(lines, 64);
     list.delete();
-    for (int index = 0; index < 96; index++) begin
+    for (int index = 0; index < 384; index++) begin
       lsu_request request = stimulus.new_request(OP_LOAD_GLOBAL, SIZE_WORD, '1);
       for (int lane = 0; lane < LANES; lane++) begin
         request.address[lane] = stimulus.global_address(lines[index % 64], lane, 0);
@@ -1183,6 +1188,7 @@ module appledore_lsu_tb;
       send(third);
     end
     drain();
+    test_cas_operand_addresses();
     sync();
   endtask
 
@@ -1360,6 +1366,7 @@ module appledore_lsu_tb;
       expect_quiet(30, "store with an empty mask");
     end
     drain();
+    test_store_group_overlap();
     sync();
   endtask
 
@@ -1744,6 +1751,7 @@ module appledore_lsu_tb;
       finish_reset();
     end
     drain();
+    test_store_group_reset();
     sync();
     if (first_access_checked < 20) begin
       report($sformatf("only %0d resets ended with a request waiting", first_access_checked));
@@ -1767,12 +1775,14 @@ module appledore_lsu_tb;
 
     // A refused return holds req_ready low, so it waits behind at most one earlier return and three
     // single-pass loads, and its beat follows five cycles after its pass. Without that hold a stream
-    // of loads keeps a return waiting for as long as the stream lasts.
-    return_wait_limit = 16;
+    // of loads keeps a return waiting for as long as the stream lasts. At 16 lanes a pass a two-pass
+    // return does not start while a load is being compared, so each of the three responses that the
+    // buffer holds can wait for three two-pass loads before its own two passes, which gives
+    // 2 + 3 x (3 x 2 + 2) + 5 = 31 cycles from the response's transfer to its beat.
+    return_wait_limit = (lanes_per_pass < LANES) ? 31 : 16;
 
-    // At 16 lanes a pass a load also waits for the two passes of the load ahead of it, and for the
-    // second pass of a line return, which keeps the slot so that the return's beat is not split
-    if (lanes_per_pass < LANES) stream_wait = 3;
+    // At 16 lanes a pass a load also waits for the two passes of the load ahead of it
+    if (lanes_per_pass < LANES) stream_wait = 2;
 
     repeat (3) begin
       int base;
@@ -1806,6 +1816,7 @@ module appledore_lsu_tb;
     l1_hold = 0;
     for (int index = 0; index < 100; index++) send(stimulus.conflict_free_load(rows));
     drain();
+    test_return_priority();
     return_wait_limit = 0;
     stream_wait = 0;
     sync();
@@ -1834,6 +1845,322 @@ module appledore_lsu_tb;
     drain();
     driver_gap_percent = 0;
     for (int index = 0; index < 8; index++) send(stimulus.config_read(index));
+    sync();
+  endtask
+
+  // CAS operands whose lanes point at other partitions than their CAS, or anywhere
+  task automatic test_cas_operand_addresses();
+    int rows [$];
+    logic [32:0] lines [$];
+    stimulus.row_list(rows, 40, 8);
+    stimulus.line_list(lines, 8);
+    initialise_rows(rows);
+
+    // Word 0x100 holds AAAA0000, and the operand of lane 0 points at 0x120 in the next partition
+    begin
+      lsu_request store = stimulus.new_request(OP_STORE_SHARED, SIZE_WORD, 32'h1);
+      lsu_request operand = stimulus.new_request(OP_CAS_OPERAND, SIZE_WORD, 32'h1);
+      lsu_request swap = stimulus.new_request(OP_ATOMIC_CAS, SIZE_WORD, 32'h1);
+      lsu_request load = stimulus.new_request(OP_LOAD_SHARED, SIZE_WORD, 32'h1);
+      store.address[0] = 40'h100;
+      store.data[0] = 32'hAAAA_0000;
+      operand.warp = 5;
+      operand.address[0] = 40'h120;
+      operand.data[0] = 32'hAAAA_0000;
+      swap.warp = 5;
+      swap.address[0] = 40'h100;
+      swap.data[0] = 32'hBBBB_0000;
+      load.address[0] = 40'h100;
+      send(store);
+      sync();
+      send(operand);
+      send(swap);
+      send(load);
+      drain();
+    end
+
+    // Every lane, with its operand in each of the three other partitions
+    for (int shift = 1; shift < 4; shift++) begin
+      repeat (4) begin
+        lsu_request swap = stimulus.new_request(OP_ATOMIC_CAS, SIZE_WORD, '1);
+        lsu_request load = stimulus.new_request(OP_LOAD_SHARED, SIZE_WORD, '1);
+        lsu_request operand;
+        logic [31:0] compare [LANES];
+        stimulus.place_conflict_free(swap, rows);
+        stimulus.compare_values(swap, 50, compare);
+        operand = stimulus.cas_operand(swap, compare);
+        for (int lane = 0; lane < LANES; lane++) begin
+          operand.address[lane] = swap.address[lane];
+          operand.address[lane][6:5] = swap.address[lane][6:5] + 2'(shift);
+          load.address[lane] = swap.address[lane];
+        end
+        send(operand);
+        send(swap);
+        send(load);
+      end
+    end
+    drain();
+
+    // Random traffic, two requests in five a CAS pair
+    repeat (300) begin
+      if (stimulus.chance(40)) begin
+        lsu_request swap = stimulus.any_request(OP_ATOMIC_CAS);
+        logic [31:0] compare [LANES];
+        stimulus.place_random_shared(swap, rows, stimulus.pick(1, 32));
+        stimulus.compare_values(swap, 60, compare);
+        send_cas_pair(swap, compare);
+      end else begin
+        send_random(rows, lines, 4, 0);
+      end
+    end
+    drain();
+  endtask
+
+  // Global stores whose second lane group writes every byte that the first group writes
+  task automatic test_store_group_overlap();
+    logic [32:0] lines [$];
+    stimulus.line_list(lines, 8);
+    for (int size = 0; size < 3; size++) begin
+      repeat (3) begin
+        lsu_request store = stimulus.new_request(OP_STORE_GLOBAL, 2'(size), '1);
+        lsu_request load = stimulus.new_request(OP_LOAD_GLOBAL, SIZE_WORD, '1);
+        logic [32:0] line = lines[stimulus.pick(0, 7)];
+        for (int lane = 0; lane < LANES / 2; lane++) begin
+          store.address[lane] = stimulus.random_global_address(line);
+          store.address[lane + LANES / 2] = store.address[lane];
+        end
+        for (int lane = 0; lane < LANES; lane++) load.address[lane] = stimulus.global_address(line, lane, 0);
+        store.label = "second lane group over the first";
+        send(store);
+        send(load);
+      end
+    end
+    drain();
+  endtask
+
+  // Word stores whose two lane groups write the same words, cut short by a reset
+  task automatic test_store_group_reset();
+    int rows [$];
+    stimulus.row_list(rows, 0, 16);
+
+    // Word 0x500 holds AAAAAAAA, and lanes 3 and 20 store 11111111 and 22222222 to it. At 16 lanes a pass
+    // a reset sampled at the edges that end cycles 2 to 4 falls between the two lane groups' passes.
+    for (int delay = 0; delay < 6; delay++) begin
+      lsu_request fill = stimulus.new_request(OP_STORE_SHARED, SIZE_WORD, 32'h1);
+      lsu_request store = stimulus.new_request(OP_STORE_SHARED, SIZE_WORD, 32'h0010_0008);
+      lsu_request load = stimulus.new_request(OP_LOAD_SHARED, SIZE_WORD, 32'h1);
+      int base;
+      fill.address[0] = 40'h500;
+      fill.data[0] = 32'hAAAA_AAAA;
+      store.address[3] = 40'h500;
+      store.data[3] = 32'h1111_1111;
+      store.address[20] = 40'h500;
+      store.data[20] = 32'h2222_2222;
+      store.label = "two lane groups on one word";
+      load.address[0] = 40'h500;
+      send(fill);
+      sync();
+      base = accepted_total;
+      send(store);
+      while (accepted_total == base) tick();
+      tick(delay);
+      start_reset(3);
+      send(load);
+      finish_reset();
+      drain();
+    end
+
+    // Lanes i and i + 16 on each word of a row
+    for (int delay = 0; delay < 4; delay++) begin
+      lsu_request store = stimulus.new_request(OP_STORE_SHARED, SIZE_WORD, '1);
+      lsu_request load = stimulus.new_request(OP_LOAD_SHARED, SIZE_WORD, '1);
+      int row = stimulus.random_row(rows);
+      int first_bank = stimulus.pick(0, 31);
+      int base;
+      for (int lane = 0; lane < LANES; lane++) begin
+        store.address[lane] = stimulus.shared_address((first_bank + lane % 16) % 32, row, 0);
+        load.address[lane] = store.address[lane];
+      end
+      store.label = "two lane groups on one row";
+      sync();
+      base = accepted_total;
+      send(store);
+      while (accepted_total == base) tick();
+      tick(delay);
+      start_reset(3);
+      send(load);
+      finish_reset();
+      drain();
+    end
+  endtask
+
+  // Nothing left in flight but line loads whose responses the L1 holds
+  function automatic bit only_held_responses();
+    model.advance();
+    return drive_queue.size() == 0 && presented == null && model.pending.size() == 0
+        && model.expected_lines.size() == 0 && model.line_beats.size() == 0;
+  endfunction
+
+  // The L1 offers one held response at the next falling edge
+  task automatic release_response();
+    l1_hold = 0;
+    tick();
+    l1_hold = 1;
+  endtask
+
+  // One-line loads with all 32 lanes on their line, so that each return takes two passes at 16 lanes a
+  // pass
+  function automatic void send_line_loads(logic [32:0] lines [$], int first, int count);
+    for (int index = first; index < first + count; index++) begin
+      lsu_request request = stimulus.new_request(OP_LOAD_GLOBAL, SIZE_WORD, '1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        request.address[lane] = stimulus.random_global_address(lines[index]);
+      end
+      send(request);
+    end
+  endfunction
+
+  // Line returns against conflict-free loads sent into an idle issue stage, then against global loads
+  // back to back
+  task automatic test_return_priority();
+    int rows [$];
+    logic [32:0] lines [$];
+    int total = 0;
+    int base;
+    longint first_edge;
+    real rate;
+    stimulus.row_list(rows, 0, 16);
+    stimulus.line_list(lines, 48);
+    l1_ready_percent = 100;
+    l1_latency_min = 0;
+    l1_latency_max = 0;
+    l1_reorder = 0;
+    stream_wait = 0;
+
+    // Each response is released a few cycles before or after the handshake of a lone load, which must
+    // still return within 8 cycles
+    repeat (3) begin
+      l1_hold = 1;
+      send_line_loads(lines, 0, 40);
+      while (!only_held_responses()) tick();
+      repeat (40) begin
+        int offset = stimulus.pick(-3, 3);
+        tick(2);
+        while (!only_held_responses()) tick();
+        tick(4);
+        if (offset < 0) begin
+          release_response();
+          tick(-offset - 1);
+        end
+        send(stimulus.conflict_free_load(rows));
+        if (offset >= 0) begin
+          tick(offset);
+          release_response();
+        end
+      end
+      l1_hold = 0;
+      drain();
+    end
+
+    // Global loads of one to eight lines back to back while line returns flow, first 24 held ones and
+    // then their own. The loads stop at about 60 lines, because at 16 lanes a pass the two-pass returns
+    // free pending entries at one every two cycles and more lines would fill the table.
+    l1_hold = 1;
+    send_line_loads(lines, 0, 24);
+    while (!only_held_responses()) tick();
+    l1_hold = 0;
+    base = line_requests_total;
+    while (total < 56) begin
+      lsu_request request = stimulus.new_request(OP_LOAD_GLOBAL, SIZE_WORD, '1);
+      int count = stimulus.pick(1, 8);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int line = lane < count ? lane : stimulus.pick(0, count - 1);
+        request.address[lane] = stimulus.random_global_address(lines[24 + line]);
+      end
+      total += count;
+      send(request);
+    end
+    while (line_requests_total == base) tick();
+    first_edge = edge_number;
+    while (line_requests_total < base + total) tick();
+    rate = real'(total) / real'(edge_number - first_edge + 1);
+    $display("line requests a cycle beside line returns %0.3f (%0d in %0d cycles)", rate, total,
+             edge_number - first_edge + 1);
+    if (rate < 1.0) report($sformatf("%0d line requests beside line returns took %0d cycles", total,
+                                     edge_number - first_edge + 1));
+    drain();
+  endtask
+
+  // Line responses offered back to back, and line requests over a long stream of global loads
+  task automatic test_response_rate();
+    logic [32:0] lines [$];
+    int base;
+    int total = 0;
+    longint first_edge;
+    longint span;
+    real response_rate;
+    real request_rate;
+    stimulus.line_list(lines, 64);
+    rf_entries = 127;
+    rf_delay_min = 1;
+    rf_delay_max = 1;
+    l1_ready_percent = 100;
+    l1_reorder = 0;
+    l1_latency_min = 0;
+    l1_latency_max = 0;
+    reset_block(3);
+    while (counted_credits < 127) tick();
+
+    // Every load keeps to one lane group, so that its return takes one pass at 16 lanes a pass as well
+    l1_hold = 1;
+    for (int index = 0; index < 64; index++) begin
+      logic [31:0] mask = index % 2 ? 32'hFFFF_0000 : 32'h0000_FFFF;
+      lsu_request request = stimulus.new_request(OP_LOAD_GLOBAL, SIZE_WORD, mask);
+      for (int lane = 0; lane < LANES; lane++) begin
+        request.address[lane] = stimulus.global_address(lines[index], lane, 0);
+      end
+      send(request);
+    end
+    while (model.outstanding.size() < 64) tick();
+    tick(4);
+
+    // All 64 responses back to back, counted from the first taken to the last
+    base = responses_total;
+    l1_hold = 0;
+    while (responses_total == base) tick();
+    first_edge = edge_number;
+    while (responses_total < base + 64) tick();
+    span = edge_number - first_edge + 1;
+    response_rate = 64.0 / real'(span);
+    $display("FIGURE line_responses_per_cycle %0.3f", response_rate);
+    if (span > 64) report($sformatf("64 line responses offered back to back took %0d cycles", span));
+    drain();
+
+    // 300 loads of one to four lines, counted from the first line request to the last
+    l1_latency_min = 12;
+    l1_latency_max = 12;
+    base = line_requests_total;
+    for (int index = 0; index < 300; index++) begin
+      int count = stimulus.pick(1, 4);
+      int first = stimulus.pick(0, 63);
+      logic [31:0] mask = stimulus.chance(50) ? 32'hFFFF_0000 : 32'h0000_FFFF;
+      logic [1:0] size = stimulus.random_size();
+      lsu_request request = stimulus.new_request(OP_LOAD_GLOBAL, size, mask);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int line = lane % 16 < count ? lane % 16 : stimulus.pick(0, count - 1);
+        request.address[lane] = stimulus.random_global_address(lines[(first + line) % 64]);
+      end
+      total += count;
+      send(request);
+    end
+    while (line_requests_total == base) tick();
+    first_edge = edge_number;
+    while (line_requests_total < base + total) tick();
+    span = edge_number - first_edge + 1;
+    request_rate = real'(total) / real'(span);
+    $display("FIGURE line_requests_per_cycle %0.3f", request_rate);
+    if (span > total) report($sformatf("%0d line requests took %0d cycles", total, span));
+    drain();
     sync();
   endtask
 
@@ -1880,6 +2207,7 @@ module appledore_lsu_tb;
       "config":        test_config();
       "reset":         test_reset();
       "line_priority": test_line_priority();
+      "response_rate": test_response_rate();
       "random":        test_random();
       default:         report($sformatf("unknown test %s", test_name));
     endcase

@@ -39,8 +39,8 @@ number in the run table. Where nothing covers a row yet, it says so.
      - With 8 credits a global load over 32 lines reserved all 8 and waited, and its responses could
        not return while it was the current instruction, so no credit came back.
      - serious
-     - A line return takes any cycle in which the head instruction sends nothing to the partitions,
-       including the cycle of a global load group. The second review bounded the wait, see S4.
+     - A line return takes any cycle in which the head instruction cannot issue or issues a global
+       load group, which sends nothing to the partitions. The second review bounded the wait, see S4.
      - ``test=credits`` with 2 credits and a 32-line load, ``test=line_priority``, and the
        global-load throughput of ``test=workload``, and the issue pipeline model, which bounds the
        wait of a line return at 8 cycles.

@@ -181,7 +181,7 @@ L1 request
 
 L1 response
    The L1 must hold ``l1rsp_valid``, ``l1rsp_id`` and ``l1rsp_data`` unchanged until the response is
-   taken. ``l1rsp_ready`` is 1 while the block's two-entry response buffer has room. Responses may
+   taken. ``l1rsp_ready`` is 1 while the block's three-entry response buffer has room. Responses may
    come in any order, and stores get no response.
 
 
@@ -317,6 +317,7 @@ Operations
 
 Atomics and compare-and-swap ignore ``req_size`` and always access a word. Store data of a byte or
 half-word sits in the low bits of the lane's data (``data[7:0]`` or ``data[15:0]``).
+A ``CAS_OPERAND`` ignores ``req_addr`` and ``req_size``.
 
 .. list-table:: Results
    :header-rows: 1
@@ -480,7 +481,8 @@ after an atomic or sub-word store pass carries no SRAM pass.
 
 The block accepts one request a cycle and issues one pass a cycle. A shared instruction takes one
 pass for each conflict way, atomics and sub-word stores take two cycles a pass, and a global
-instruction takes one cycle for each line it touches.
+instruction takes one cycle for each line it touches. A line load's request is offered from cycle
+4 at the earliest, and a line store's from cycle 8.
 
 
 Reset
@@ -532,7 +534,12 @@ address or resource, and says where the order is free.
        writing ``8'hAA`` to ``0x100`` and lane 1 writing ``8'hBB`` to ``0x101`` writes both bytes.
    * - lanes of one global store writing one line
      - One line request carries all of them, merged by the same rule. Lanes on different lines give
-       one request a line, in the order of each line's lowest lane.
+       one request a line, in the order of each line's lowest lane. At 16 lanes a pass
+       (*Appledore-LSU specification*, section Lanes per pass) each lane group sends its own request
+       for a line, in lane order, and takes its own cycle. A byte that both groups write goes out
+       with the later group's request alone, so each request carries the bytes of its own group's
+       lanes that no higher lane writes. A group whose bytes on a line are all written again by the
+       later group sends no request for it, so no request is sent with no byte enabled.
    * - lanes of one load reading one word
      - All of them get the word from the same pass.
    * - lanes of one atomic or compare-and-swap on one word
@@ -558,23 +565,29 @@ address or resource, and says where the order is free.
    * - configuration write against operations in flight
      - A write affects all requests accepted after it and no request accepted before it.
    * - configuration read against operations in flight
-     - A read returns the state after all earlier requests have issued. ``CREDITS`` may or may not
-       include ``wb_credit`` pulses of the last few cycles.
-       ``PASSES`` and ``STATUS.UNEXPECTED_ID`` may or may not include line responses of earlier
-       global loads that arrive around the read, so that order is free.
+     - A read returns the state after all earlier requests have issued. ``CREDITS`` includes every
+       ``wb_credit`` pulse sampled at or before the edge that ends the seventh cycle before the
+       read's beat, and none sampled later. ``PASSES`` counts the passes of every line return whose
+       beat came before the read's beat, and ``STATUS.UNEXPECTED_ID`` includes every response
+       dropped before the read issued, five cycles before its beat.
    * - compare-and-swap pairing
      - An ``ATOMIC_CAS`` must be the very next accepted request after a ``CAS_OPERAND`` with the
        same ``req_warp``, and the operand's mask must cover the CAS's lanes. If the request accepted
        just before a CAS is anything else, the CAS still runs with the compare values held at the
        time and ``STATUS.CAS_ORDER`` is set. For example, operands from warps 1 and 2 followed by
        the CAS of warp 1 and then of warp 2 set the flag twice, and warp 1 compares against warp 2's
-       values. A CAS lane outside the operand's mask compares against the value last loaded for
-       that lane, which is undefined after reset.
+       values. The flag checks only that an operand of the same warp came directly before, not its
+       mask. A CAS lane outside the operand's mask compares against the value last loaded for
+       that lane, which is undefined after reset. A reset ends a pairing, so the first CAS after a
+       reset sets the flag unless its operand was accepted after the reset.
    * - L1 response with an id that is not outstanding
      - The response is taken and dropped, with no beat and no change of credits, and
-       ``STATUS.UNEXPECTED_ID`` is set. The id is checked when the response reaches the head of the
-       response buffer. An id stops being outstanding when its response is taken into the buffer,
-       and its pending entry is freed when the line return issues. A second response for an id
+       ``STATUS.UNEXPECTED_ID`` is set. The response is checked and dropped in the cycle in which it
+       would otherwise be offered as a line return, which is two cycles after its transfer or the
+       cycle after the response ahead of it leaves the buffer, whichever is later. An id stops
+       being outstanding when its response is taken into the buffer, and its pending entry is freed
+       when the line return issues. A pending entry freed by a line return can be given to a new
+       load from the next cycle. A second response for an id
        therefore counts as not outstanding, but once the id has been given to a new load the block
        cannot tell, so the L1 must not repeat a response.
    * - credits running out
@@ -588,8 +601,8 @@ address or resource, and says where the order is free.
    * - empty ``req_mask``
      - A shared load, global load or atomic returns one beat with ``wb_mask`` zero and uses one
        credit, and a global load sends no line request. A store or ``CAS_OPERAND`` does nothing,
-       though the operand still counts for the pairing rule. Configuration operations ignore the
-       mask.
+       though the operand still counts for the pairing rule. Neither issues a pass, and neither is
+       counted in ``PASSES``. Configuration operations ignore the mask.
    * - reserved ``req_op``
      - The request is accepted, returns no beat, uses no credit and sets ``STATUS.BAD_OP`` in
        request order.

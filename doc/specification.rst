@@ -248,14 +248,18 @@ interface*, section Ordering and shared resources. The counter saturates at 127.
 Line returns
 ------------
 
-A line response is taken into a two-entry response buffer. The pending table is read with the id
+A line response is taken into a three-entry response buffer, which takes one response a cycle (see
+Queue depths under Derivations). The pending table is read with the id
 of the entry that will be the buffer's head in the next cycle, so the scatter map is ready when the
 return may issue.
 
 A line-return pass takes the issue slot in any cycle in which the head instruction issues no
 partition pass and no metadata-only beat, that is, when the head cannot issue or issues a global
-load group, and never inside a partly issued shared instruction. The head keeps priority, so an
-accepted conflict-free shared load is never delayed by a return and keeps its 7-cycle latency.
+load group, and never inside a partly issued shared instruction. A configuration write, a
+reserved operation and an empty-mask store or operand send nothing to the partitions but keep the
+slot in their issue cycle. The head keeps priority, so an
+accepted conflict-free shared load is never delayed by a return and keeps its latency of 7 cycles
+(8 at 16 lanes a pass, see Lanes per pass).
 ``req_ready`` is held low in the cycle after a return was offered and refused the slot, so the
 accepted instructions drain. The wait is bounded by the remaining passes of at most three accepted
 instructions (at most 189 cycles, 71 seen in the bench's random runs).
@@ -391,7 +395,8 @@ All inputs go straight into registers and all outputs come from registers.
    * - 4
      - CAS_OPERAND
      - Each hit slot writes its data into the compare register at lane group × L + slot. No SRAM
-       access.
+       access. The top sets an operand lane's hit bit in all four partitions, so the partition of
+       each CAS lane's own address holds that lane's compare value.
    * - 5
      - ALIGN
      - Each bank builds its word slot from the hit lanes. No SRAM access.
@@ -739,8 +744,11 @@ cycle 6 and moves into the L1 output register at the end of cycle 7 at the earli
 cycles 3 to 7. The issue stage sees the freed entry one cycle later. One line a cycle therefore
 needs 5 + 1 = 6 entries.
 
-The response buffer takes a response while the one before it waits for its issue slot, and
-``l1rsp_ready`` is registered. It needs 1 + 1 = 2 entries. The pending table has 64 entries, one
+A response taken at the end of cycle *t* is looked up in the pending table in cycle *t*\ +1 and
+offered as a line return from cycle *t*\ +2, so each entry of the response buffer is held for at
+least two cycles. Because ``l1rsp_ready`` is registered from the next cycle's occupancy, one more
+response can arrive blindly. One response a cycle therefore needs 2 + 1 = 3 entries, and with two
+the buffer would take only two responses every three cycles. The pending table has 64 entries, one
 for each value of the 6-bit id.
 
 Latency
@@ -845,7 +853,7 @@ flat netlists in the total rows.
      - 13,900
      - 14,904
    * - response buffer (``response_buffer``)
-     - 2 × 1,030 flops
+     - 3 × 1,030 flops
      - 3,600
      - 3,134
    * - writeback merge (``writeback_merge``)
@@ -861,7 +869,9 @@ flat netlists in the total rows.
      - 84,700
      - 81,220
 
-The units are in cells as the synthesis reports them. Four partitions and the top came to
+The units are in cells as the synthesis reports them. The response buffer's planned and
+synthesized figures, and the top's flop total, are for two entries, and the third entry adds 1,030
+flops. Four partitions and the top came to
 4 × 36,704 + 81,220 = 228,036 cells in the first synthesis against about 270,000 in the
 requirements, which is an estimate. ``LANES_PER_PASS`` stays at 32, its top value, because a
 setting of 16 only removes cells (about 40%) and takes the block further from that figure (run 1).
@@ -924,7 +934,8 @@ Lanes per pass
 
 ``LANES_PER_PASS`` sets how many lanes one pass carries, 32 as planned or 16. At 16 the 32 lanes
 form two lane groups (lanes 0 to 15, then 16 to 31), issued one after the other, and each group runs
-a separate conflict loop. A conflict-free access then takes two passes, so the
+a separate conflict loop. A lane group with no active lane takes no pass. A conflict-free access
+then takes two passes, so the
 block reaches one warp access every two cycles and misses the throughput target. The setting 16 is
 simulated but not signed off. The requirements expect it to save about 40% of the cells, mostly in
 the partitions' lane datapaths, the crossbar and the broadcast register.
@@ -933,8 +944,25 @@ The compare register keeps 32 lanes at both settings and is written by lane numb
 slot). A compare-and-swap therefore finds each lane's compare value wherever its operand beat's
 passes fell. A shared instruction still returns one beat, accumulated over both groups. A global
 load groups its lines over all 32 lanes and sends one request a line. A global store groups each
-lane group on its own, so a line touched by both groups gives two store requests in lane order. A
+lane group on its own, so a line touched by both groups gives two store requests in lane order.
+The matrix clears byte enables over the whole mask, so a byte that both groups write goes out with
+the later group alone. A store lane whose byte enables are all cleared is left out of its pass, so
+a pass never writes a word that the later group writes whole, and a reset between the two groups'
+passes leaves each word with its old value or the store's. A global store's line group whose lanes
+write no byte sends no pass and no line request, and still takes its cycle. A
 line return with lanes in both groups takes two back-to-back passes, and its beat is not split.
+A return whose lanes sit in one group takes one pass, and a two-pass return frees its
+response-buffer entry at its second pass. A global load's line group can issue in the cycle of that
+second pass, since it sends nothing to the partitions. A two-pass return does not start in a cycle
+in which the slot will next be held by a newly compared instruction other than a global load with
+active lanes, because its second pass would delay that instruction. The head therefore keeps
+priority at this setting too, and global loads issue one line group a cycle while two-pass returns
+flow.
+
+Each lane group takes one pass for each conflict way among its own lanes, and a shared load sent
+into an idle issue stage returns 6 + *p* cycles after its accept for *p* passes, 8 cycles without
+conflicts when both groups have lanes. For example, two lanes of each group on the same two words
+of one bank take four passes and return after 10 cycles.
 
 
 Protocol models

@@ -16,7 +16,7 @@ index 4d5d6e8..99a6fb5 100644
  
  What the register file must do
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 45c5b1a..33c8241 100644
+index de3d41c..85caf5c 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -126,7 +126,8 @@ Every output comes straight from a register. Lane *i* of a per-lane bus sits at
@@ -29,7 +29,7 @@ index 45c5b1a..33c8241 100644
     * - ``l1req_data``
       - out
       - 1024
-@@ -446,8 +447,9 @@ and to unused indices are ignored.
+@@ -447,8 +448,9 @@ and to unused indices are ignored.
       - Field
     * - ``CONTROL``
       - 0
@@ -41,7 +41,7 @@ index 45c5b1a..33c8241 100644
     * - ``CONTROL``
       - 1
       - ``COUNT_ENABLE``, the four counters count while it is 1
-@@ -560,6 +562,15 @@ address or resource, and says where the order is free.
+@@ -567,6 +569,15 @@ address or resource, and says where the order is free.
         line, and may come before or after beats of later requests.
     * - configuration write against operations in flight
       - A write affects all requests accepted after it and no request accepted before it.
@@ -55,10 +55,10 @@ index 45c5b1a..33c8241 100644
 +       that sets the bit while ``l1req_ready`` is low, the load's four requests still leave with
 +       ``4'b1111`` after the write, and the line requests of the next load carry their sectors.
     * - configuration read against operations in flight
-      - A read returns the state after all earlier requests have issued. ``CREDITS`` may or may not
-        include ``wb_credit`` pulses of the last few cycles.
+      - A read returns the state after all earlier requests have issued. ``CREDITS`` includes every
+        ``wb_credit`` pulse sampled at or before the edge that ends the seventh cycle before the
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5545cea..1d983a2 100644
+index 021d183..500ae65 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -218,7 +218,8 @@ credits) and a free request-queue entry. It allocates the pending entry, whose i
@@ -71,7 +71,7 @@ index 5545cea..1d983a2 100644
  
  A store group needs a free request-queue entry and, in the base revision, at least one credit (none
  after the first ECO). It allocates the entry with its descriptor (store, id 0, line, and the OR of
-@@ -992,6 +993,11 @@ at three credits and checks that a shared load, an atomic and a configuration re
+@@ -1020,6 +1021,11 @@ at three credits and checks that a shared load, an atomic and a configuration re
  two credits and issue on the third pulse, that stores issue with none, and that a global load over
  32 lines completes with three. The patched netlist is proven equivalent to the patched RTL.
  
@@ -87,10 +87,10 @@ index 5545cea..1d983a2 100644
 +after writes, checks the sector masks of line loads with the bit clear and set, and sets it while
 +the line requests of an earlier load wait in the request queue.
 diff --git a/model/lsu_model_pkg.sv b/model/lsu_model_pkg.sv
-index b6c5e2c..177fe7d 100644
+index 00e70fe..6775068 100644
 --- a/model/lsu_model_pkg.sv
 +++ b/model/lsu_model_pkg.sv
-@@ -464,6 +464,7 @@ package lsu_model_pkg;
+@@ -461,6 +461,7 @@ package lsu_model_pkg;
  
      // Configuration state in program order
      bit count_enable;
@@ -98,7 +98,7 @@ index b6c5e2c..177fe7d 100644
      logic [2:0] status;
      count_range_t instructions;
      count_range_t passes;
-@@ -481,6 +482,9 @@ package lsu_model_pkg;
+@@ -478,6 +479,9 @@ package lsu_model_pkg;
      longint control_write_edge;
      longint now;
  
@@ -108,7 +108,7 @@ index b6c5e2c..177fe7d 100644
      // Program order
      int next_seq;
      lsu_request pending [$];
-@@ -524,6 +528,8 @@ package lsu_model_pkg;
+@@ -519,6 +523,8 @@ package lsu_model_pkg;
  
      function void clear_state();
        count_enable = 0;
@@ -117,7 +117,7 @@ index b6c5e2c..177fe7d 100644
        status = '0;
        instructions = '{0, 0};
        passes = '{0, 0};
-@@ -640,6 +646,7 @@ package lsu_model_pkg;
+@@ -654,6 +660,7 @@ package lsu_model_pkg;
        end
        if (request.op == OP_CONFIG_WRITE && request.address[0][6:2] == REG_CONTROL) begin
          control_write_edge = edge_number;
@@ -125,7 +125,7 @@ index b6c5e2c..177fe7d 100644
        end
        pending.push_back(request);
        advance();
-@@ -657,17 +664,17 @@ package lsu_model_pkg;
+@@ -671,17 +678,17 @@ package lsu_model_pkg;
        expected.size = request.size;
        expected.sign = is_signed_load(request.op);
        expected.origin = request.describe();
@@ -145,7 +145,7 @@ index b6c5e2c..177fe7d 100644
              for (int b = 0; b < 4; b++) begin
                if (bytes[b]) begin
                  expected.data[32*slot + 8*b +: 8] = value[8*b +: 8];
-@@ -811,6 +818,7 @@ package lsu_model_pkg;
+@@ -823,6 +830,7 @@ package lsu_model_pkg;
        case (index)
          REG_CONTROL: begin
            count_enable = value[1];
@@ -153,7 +153,7 @@ index b6c5e2c..177fe7d 100644
            control_write_edge = now;
          end
          REG_STATUS: begin
-@@ -825,7 +833,7 @@ package lsu_model_pkg;
+@@ -837,7 +845,7 @@ package lsu_model_pkg;
        count_range_t result = '{0, 0};
        case (index)
          REG_ID:              result = '{ID_VALUE, ID_VALUE};
@@ -207,10 +207,10 @@ index 11ff343..beb7b40 100644
        CFG_CREDITS:         read_data = {{(DATA_W - CREDIT_W){1'b0}}, credits};
        CFG_INSTRUCTIONS:    read_data = instructions_next;
 diff --git a/rtl/top/issue_stage.sv b/rtl/top/issue_stage.sv
-index b3ec855..7aa7237 100644
+index 12d3185..27e0f45 100644
 --- a/rtl/top/issue_stage.sv
 +++ b/rtl/top/issue_stage.sv
-@@ -499,10 +499,14 @@ module issue_stage
+@@ -510,10 +510,14 @@ module issue_stage
      end
    end
  
@@ -226,7 +226,7 @@ index b3ec855..7aa7237 100644
  
    // Configuration registers
    logic [DATA_W-1:0] config_value;
-@@ -515,6 +519,7 @@ module issue_stage
+@@ -526,6 +530,7 @@ module issue_stage
      .write_data         (lane_data[0][2:0]),
      .read_data          (config_value),
      .credits            (credit_q),
@@ -235,7 +235,7 @@ index b3ec855..7aa7237 100644
      .bad_op             (instruction_done & instruction.reserved),
      .cas_order          (instruction_done & instruction.cas_out_of_order),
 diff --git a/tb/README.rst b/tb/README.rst
-index 3f85e6c..151b98e 100644
+index 95785d0..bdfafca 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -7,7 +7,9 @@ RTL and on a netlist. Every request that the block accepts is handed to the refe
@@ -249,7 +249,7 @@ index 3f85e6c..151b98e 100644
  
  Around the block sit two small models. The L1 model keeps a memory image of every line, answers loads
  after a random latency and in random order, toggles ``l1req_ready`` at random and can hold its responses
-@@ -65,7 +67,9 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
+@@ -69,7 +71,9 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
     * - ``global_loads``
       - Coalesced and 32-line loads in every size and sign, out-of-order responses, ``l1req_ready``
         toggled at random (R4), back-to-back responses that fill the response buffer, held responses,
@@ -260,7 +260,7 @@ index 3f85e6c..151b98e 100644
     * - ``global_stores``
       - Coalesced stores at a line a cycle while ``l1req_ready`` falls for several cycles (R5), byte
         merging within a line (R1), stores followed by loads of the same line, and an empty mask.
-@@ -80,7 +84,8 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
+@@ -84,7 +88,8 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
         line request goes out) and without (R3), and random traffic. Random traffic with four credits and
         the counter saturating at 127.
     * - ``config``
@@ -270,8 +270,8 @@ index 3f85e6c..151b98e 100644
         reserved operation (BAD_OP), an unexpected and a repeated L1 id (UNEXPECTED_ID), two broken CAS
         pairs (CAS_ORDER), RW1C clearing, the event counters, and config writes ordered against requests
         in flight.
-@@ -94,7 +99,7 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
-        (one earlier return, three single-pass loads and the five cycles from pass to beat).
+@@ -113,7 +118,7 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
+        at 16 lanes a pass (see below).
     * - ``random`` with ``+seed=1`` and ``+seed=2``
       - Random legal traffic of every kind, with random L1 and register file behaviour, checked against
 -       the model.
@@ -279,7 +279,7 @@ index 3f85e6c..151b98e 100644
  
  Figures
  -------
-@@ -209,6 +214,16 @@ that change in a copy of the first ECO's sources (``git apply``), and the ``cred
+@@ -237,6 +242,16 @@ that change in a copy of the first ECO's sources (``git apply``), and the ``cred
  It does: three line requests of the held 32-line load go out instead of one, and the beats that follow
  find the register file's single entry taken and leave fewer than two credits unused.
  
@@ -297,7 +297,7 @@ index 3f85e6c..151b98e 100644
  -------
  
 diff --git a/tb/appledore_lsu_tb.sv b/tb/appledore_lsu_tb.sv
-index fde86f2..a41dbc7 100644
+index c66c8e1..b56c52c 100644
 --- a/tb/appledore_lsu_tb.sv
 +++ b/tb/appledore_lsu_tb.sv
 @@ -288,6 +288,22 @@ module appledore_lsu_tb;
@@ -323,7 +323,7 @@ index fde86f2..a41dbc7 100644
      // Lane i in line i
      function void place_scattered(lsu_request request, logic [32:0] lines [$]);
        for (int lane = 0; lane < LANES; lane++) begin
-@@ -1283,6 +1299,55 @@ module appledore_lsu_tb;
+@@ -1289,6 +1305,55 @@ module appledore_lsu_tb;
        send(request);
      end
      drain();
@@ -379,7 +379,7 @@ index fde86f2..a41dbc7 100644
      sync();
    endtask
  
-@@ -1584,19 +1649,31 @@ module appledore_lsu_tb;
+@@ -1591,19 +1656,31 @@ module appledore_lsu_tb;
      for (int index = 0; index < 32; index++) send(stimulus.config_read(index));
      drain();
  

@@ -1,5 +1,5 @@
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index 2ac7528..9d46903 100644
+index 0713c70..90e7309 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -118,9 +118,10 @@ which found five more cases.
@@ -31,7 +31,7 @@ index 07ab48a..4d5d6e8 100644
 +giving one credit for each of its former entries, and it must give at least three. The base
 +revision, before the first ECO, issued any operation while at least one credit was available.
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c81b156..45c5b1a 100644
+index 6a9d411..de3d41c 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -164,15 +164,18 @@ Request
@@ -57,7 +57,7 @@ index c81b156..45c5b1a 100644
  
  L1 request
     The block holds ``l1req_valid`` and all ``l1req_*`` fields unchanged from the cycle in which
-@@ -474,9 +477,9 @@ Timing
+@@ -475,9 +478,9 @@ Timing
  
  Cycle 0 is the cycle of a request's transfer. A shared load without conflicts has ``wb_valid`` high
  in cycle 7, and the limit is 8 cycles, plus one for each further conflict way. This holds when no
@@ -70,7 +70,7 @@ index c81b156..45c5b1a 100644
  
  The block accepts one request a cycle and issues one pass a cycle. A shared instruction takes one
  pass for each conflict way, atomics and sub-word stores take two cycles a pass, and a global
-@@ -578,10 +581,18 @@ address or resource, and says where the order is free.
+@@ -591,10 +594,18 @@ address or resource, and says where the order is free.
         therefore counts as not outstanding, but once the id has been given to a new load the block
         cannot tell, so the L1 must not repeat a response.
     * - credits running out
@@ -94,7 +94,7 @@ index c81b156..45c5b1a 100644
       - The counter stays at 127 and the extra credits are lost. This is a protocol error of the
         register file.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 4f0863d..5545cea 100644
+index 50f41ba..021d183 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -212,17 +212,19 @@ Global accesses
@@ -143,7 +143,7 @@ index 4f0863d..5545cea 100644
  Line returns
  ------------
  
-@@ -971,16 +981,16 @@ partitions, the macro placement and the clock tree as they are. New flops join a
+@@ -999,16 +1009,16 @@ partitions, the macro placement and the clock tree as they are. New flops join a
  leaf and are stitched into an existing scan chain by the script. The spine's low cell density
  leaves room to place and route them next to the logic they change.
  
@@ -171,10 +171,10 @@ index 4f0863d..5545cea 100644
  The second ECO will make bit 0 of the control register (``LOAD_SECTOR``) writable. When it is set,
  line loads will carry the touched-sector mask in ``l1req_sector`` instead of ``4'b1111``. The issue
 diff --git a/model/lsu_model_pkg.sv b/model/lsu_model_pkg.sv
-index 27c7775..b6c5e2c 100644
+index 02c8c72..00e70fe 100644
 --- a/model/lsu_model_pkg.sv
 +++ b/model/lsu_model_pkg.sv
-@@ -8,6 +8,9 @@ package lsu_model_pkg;
+@@ -7,6 +7,9 @@ package lsu_model_pkg;
    localparam int WORDS = 16384;
    localparam int CREDIT_LIMIT = 127;
  
@@ -184,7 +184,7 @@ index 27c7775..b6c5e2c 100644
    // Request operations
    localparam logic [4:0] OP_LOAD_SHARED        = 5'h00;
    localparam logic [4:0] OP_STORE_SHARED       = 5'h01;
-@@ -175,6 +178,12 @@ package lsu_model_pkg;
+@@ -170,6 +173,12 @@ package lsu_model_pkg;
      return -1;
    endfunction
  
@@ -197,7 +197,7 @@ index 27c7775..b6c5e2c 100644
    function automatic int ones(logic [31:0] lanes);
      int count = 0;
      for (int lane = 0; lane < LANES; lane++) count += int'(lanes[lane]);
-@@ -965,7 +974,9 @@ package lsu_model_pkg;
+@@ -976,7 +985,9 @@ package lsu_model_pkg;
          if (!credits_checked) return "";
          range.low = credits_low - reserved_beats;
          range.high = credits_high - reserved_beats;
@@ -209,7 +209,7 @@ index 27c7775..b6c5e2c 100644
          if (range.high > CREDIT_LIMIT) range.high = CREDIT_LIMIT;
        end
 diff --git a/rtl/top/issue_stage.sv b/rtl/top/issue_stage.sv
-index 5536ff5..b3ec855 100644
+index 0e5c20e..12d3185 100644
 --- a/rtl/top/issue_stage.sv
 +++ b/rtl/top/issue_stage.sv
 @@ -273,6 +273,7 @@ module issue_stage
@@ -220,7 +220,7 @@ index 5536ff5..b3ec855 100644
    logic                credit_ok;
    logic                bubble_ok;
    logic                resource_ok;
-@@ -287,7 +288,17 @@ module issue_stage
+@@ -288,7 +289,17 @@ module issue_stage
    assign issue_enable = rst_q1_n & rst_q2_n;
    assign global_op    = instruction.global_load | instruction.global_store;
  
@@ -239,7 +239,7 @@ index 5536ff5..b3ec855 100644
    assign bubble_ok   = ~(sram_busy_q & instruction.sram_pass);
    assign resource_ok = ~(global_op & pending_any)
                       | (rq_free & (pt_free_valid | instruction.global_store));
-@@ -426,7 +437,7 @@ module issue_stage
+@@ -437,7 +448,7 @@ module issue_stage
  
    // Writeback credits
    // A beat is reserved at the first pass of a shared load, an atomic or a config read, and at
@@ -248,7 +248,7 @@ index 5536ff5..b3ec855 100644
    // The pulse is sampled by a register that leaves reset with the first stage. A pulse counts
    // from the edge after the one that first samples rst_n high, and it is added a cycle later.
    logic reserve;
-@@ -722,8 +733,8 @@ module issue_stage
+@@ -736,8 +747,8 @@ module issue_stage
          else $error("SRAM pass in the cycle after a read-modify-write pass");
        assert (!(compared && group_done != (remaining == '0)))
          else $error("group completion disagrees with the retired lanes");
@@ -260,7 +260,7 @@ index 5536ff5..b3ec855 100644
          else $error("pending entry allocated while none was free");
        assert (!(rq_alloc && !rq_free))
 diff --git a/tb/README.rst b/tb/README.rst
-index bf3b48f..3f85e6c 100644
+index 0c1f0d1..95785d0 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,16 +11,19 @@ return by its warp, register and lanes.
@@ -287,7 +287,7 @@ index bf3b48f..3f85e6c 100644
  * an L1 request stays valid and unchanged until it is taken, and no load id is reused while outstanding,
  * ``req_ready`` and ``l1rsp_ready`` are low from the first edge that samples ``rst_n`` low until the
    second edge after release, and ``req_ready`` is high after that second edge,
-@@ -67,10 +70,15 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
+@@ -71,10 +74,15 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
       - Coalesced stores at a line a cycle while ``l1req_ready`` falls for several cycles (R5), byte
         merging within a line (R1), stores followed by loads of the same line, and an empty mask.
     * - ``credits``
@@ -307,7 +307,7 @@ index bf3b48f..3f85e6c 100644
     * - ``config``
       - Every register index after reset, the reserved CONTROL bit, writes to read-only registers, every
         reserved operation (BAD_OP), an unexpected and a repeated L1 id (UNEXPECTED_ID), two broken CAS
-@@ -125,8 +133,8 @@ conflict-free load. The ``line_priority`` run allows that cycle.
+@@ -153,8 +161,8 @@ response's time and the read's issue are not tied.
  Coverage and mutants
  --------------------
  
@@ -318,7 +318,7 @@ index bf3b48f..3f85e6c 100644
  
      signoff run signoff/appledore_lsu.toml -j 3 --only coverage,mutants --out DIR
      signoff run signoff/bank_partition.toml -j 3 --only coverage,mutants --out DIR
-@@ -187,6 +195,20 @@ kill them.
+@@ -215,6 +223,20 @@ kill them.
  The compare-and-swap case of review finding R7 at 16 lanes a pass runs in ``make lanes16``, outside the
  signed-off bench.
  
@@ -340,7 +340,7 @@ index bf3b48f..3f85e6c 100644
  -------
  
 diff --git a/tb/appledore_lsu_tb.sv b/tb/appledore_lsu_tb.sv
-index 99b1790..fde86f2 100644
+index 514a678..c66c8e1 100644
 --- a/tb/appledore_lsu_tb.sv
 +++ b/tb/appledore_lsu_tb.sv
 @@ -104,6 +104,7 @@ module appledore_lsu_tb;
@@ -359,7 +359,7 @@ index 99b1790..fde86f2 100644
      .entries            (rf_entries),
      .first_credit_delay (rf_first_delay),
      .delay_min          (rf_delay_min),
-@@ -465,6 +467,7 @@ module appledore_lsu_tb;
+@@ -470,6 +472,7 @@ module appledore_lsu_tb;
  
    // Counts and figures
    longint counted_credits = 0;
@@ -367,7 +367,7 @@ index 99b1790..fde86f2 100644
    longint credit_history [64];
    longint beats_since_reset = 0;
    bit     credit_saturated = 0;
-@@ -576,6 +579,12 @@ module appledore_lsu_tb;
+@@ -581,6 +584,12 @@ module appledore_lsu_tb;
        saturated_reserved = model.reserved_beats;
      end
  
@@ -380,7 +380,7 @@ index 99b1790..fde86f2 100644
      // Writeback beat present after this edge
      if (judging) begin
        if ($isunknown(wb_valid)) report("wb_valid is unknown");
-@@ -609,9 +618,9 @@ module appledore_lsu_tb;
+@@ -614,9 +623,9 @@ module appledore_lsu_tb;
      beats_total++;
      beats_since_reset++;
      last_progress_edge = edge_number;
@@ -393,7 +393,7 @@ index 99b1790..fde86f2 100644
      end
      if (model.match_line_beat(beat, problem, response_edge)) begin
        int return_wait = int'(beat_edge - response_edge);
-@@ -1363,48 +1372,120 @@ module appledore_lsu_tb;
+@@ -1370,48 +1379,120 @@ module appledore_lsu_tb;
      sync();
    endtask
  
@@ -532,7 +532,7 @@ index 99b1790..fde86f2 100644
  
      // Empty masks return one beat and take one credit each
      rf_entries = 1;
-@@ -1424,38 +1505,55 @@ module appledore_lsu_tb;
+@@ -1431,38 +1512,55 @@ module appledore_lsu_tb;
        drain();
      end
  
@@ -605,7 +605,7 @@ index 99b1790..fde86f2 100644
      rf_delay_max = 20;
      reset_block(3);
      initialise_rows(rows);
-@@ -1865,7 +1963,7 @@ module appledore_lsu_tb;
+@@ -2192,7 +2290,7 @@ module appledore_lsu_tb;
  
      // Settings that must hold from the first reset
      if (test_name == "credits") begin

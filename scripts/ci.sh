@@ -36,11 +36,13 @@ step lock signoff lock
 step eco-sources make BUILD="$BUILD" eco-writeback_credits-sources eco-load_sector-sources
 
 # Function: design rules, bench, coverage and mutants at both levels, then the bench of both ECO
-# revisions with a mutant of each ECO's rule, beside the flow
+# revisions with a mutant of each ECO's rule and every bench run at 16 lanes a pass, beside the
+# flow
 (
     step partition-function signoff run signoff/bank_partition.toml --only lock,design,bench,coverage,mutants -D build="$BUILD" --out "$BUILD/ci/so_partition_function"
     step top-function signoff run signoff/appledore_lsu.toml --only lock,design,bench,coverage,mutants -D build="$BUILD" --out "$BUILD/ci/so_top_function"
     step eco-bench make BUILD="$BUILD" eco-bench
+    step lanes16 make BUILD="$BUILD" lanes16
 ) &
 function_checks=$!
 
@@ -73,4 +75,4 @@ passed=$(grep -c ' passed ' "$STEPS")
 failed=$(grep -c ' FAILED ' "$STEPS")
 echo "failed steps: $(awk '$2 == "FAILED" {printf "%s ", $1}' "$STEPS")"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 17 ]

@@ -61,7 +61,9 @@ takes the fillers out. That database must route cleanly, as the final top does.
    cells go back to PLACED. The wires of every net whose pins changed are destroyed and the
    global-routing session ends, which routes those nets.
 6. Timing is repaired on global-route parasitics with every other net and cell held by
-   dont_touch: ``repair_design`` with the flow's slew and capacitance margins, then
+   dont_touch, and every unchanged cell also LOCKED, because the repair places its own buffers
+   and may otherwise push a neighbour aside (two cells of run 28's base moved by two sites that
+   way): ``repair_design`` with the flow's slew and capacitance margins, then
    ``repair_timing`` for setup and hold with ``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``.
    Only the new cells are sized, and no cell is moved (``-skip_cell_moves``), because a resized
    cell of the start would have to be placed again. Repair cells and their nets take the ECO's

@@ -730,9 +730,16 @@ foreach name $touched {
     dict set free_nets $name 1
   }
 }
+# The repair places its buffers itself and may push a neighbour aside to make room, which
+# dont_touch does not prevent, so the cells of the start are also locked in place.
+set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $free_cells [$inst getName]]} {
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
 }
 foreach net [$block getNets] {
@@ -763,6 +770,9 @@ repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 foreach object [concat [$block getInsts] [$block getNets]] {
   $object setDoNotTouch 0
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 set repaired [changes $patched]
 legalise [concat [dict get $repaired added] [dict get $repaired resized]]

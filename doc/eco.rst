@@ -291,6 +291,15 @@ first ECO (``appledore_lsu_eco1``)        51     3        38       0      198
 ECO revision (``appledore_lsu_eco``)      63     3        39       0      238
 ========================================  =====  =======  =======  =====  ==============
 
+On the routed top of run 28, after the base's four design mends, the chain takes more cells for
+the same RTL changes, because the mended base netlist came out of synthesis in another form. ECO 1
+takes four points (26 cells added, 9 removed) and ECO 2 eight points (97 cells added, one of them
+the register, and 50 removed). The layouts add 57 and 190 cells with their repair buffers, resize 1
+and 8 cells of the base by threshold swaps, move none, and end at setup +6.8 and +5.98 ps and hold
++9.53 and +9.42 ps in the flow's own timing. Both patched netlists and both layouts are proved equal
+to their patched RTL. The wrong netlists' proofs and the layout checks' bad copies (``make
+eco-mutants``) were not run on this base.
+
 With stand-in RTL changes written to the plan of each ECO, on the routed top of run 17 (160,295
 cells), the step found one point of six cells for the credit check and eight points of 89 cells
 for both changes, since both netlists folded the stand-in sector select into the per-lane terms of

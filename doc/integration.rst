@@ -107,8 +107,8 @@ Scan
 ====
 
 Scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 100 MHz with
-``scan_en`` at 1. Each chain runs through 3,083 or 3,084 of the top's own flops and then through
-one chain of each partition in turn (653 flops each), 5,695 or 5,696 flops in all. A lockup latch,
+``scan_en`` at 1. Each chain runs through 3,212 or 3,213 of the top's own flops and then through
+one chain of each partition in turn (653 flops each), 5,824 or 5,825 flops in all. A lockup latch,
 open while the clock is low, sits ahead of each partition's scan input. Every flop's scan input
 takes the inverted output of the flop before it, so a chain inverts at each stage; the test
 program must follow the netlist's order and polarity.

@@ -869,8 +869,8 @@ flat netlists in the total rows.
      - 84,700
      - 81,220
 
-The units are in cells as the synthesis reports them. The response buffer's planned and
-synthesized figures, and the top's flop total, are for two entries, and the third entry adds 1,030
+The units are in cells as the synthesis reports them. The first synthesis had a response buffer of
+two entries, and its figures and the top's flop total are for that; the third entry adds 1,030
 flops. Four partitions and the top came to
 4 × 36,704 + 81,220 = 228,036 cells in the first synthesis against about 270,000 in the
 requirements, which is an estimate. ``LANES_PER_PASS`` stays at 32, its top value, because a
@@ -883,7 +883,7 @@ Measured size
 The routed layouts are larger than the netlists, because the clock tree, timing repair, hold
 repair and the port buffers add cells that synthesis does not count. The table counts standard
 cells without fill, decap, taps and row ends, by the classes of ``make records``, on the final
-layouts of run 21 (the same layouts as runs 19 and 20).
+layouts of run 28.
 
 .. list-table:: Cells of the routed levels
    :header-rows: 1
@@ -893,36 +893,36 @@ layouts of run 21 (the same layouts as runs 19 and 20).
      - Top, without the partitions
    * - logic, with logic rebuilt by setup repair
      - 31,681
-     - 53,519
+     - 55,298
    * - registers
      - 5,224
-     - 24,666
+     - 25,701
    * - clock gates
      - 36
-     - 43
+     - 44
    * - clock-tree buffers and inverters
      - 389
-     - 1,815
+     - 1,214
    * - repair buffers and inverters
      - 9,703
-     - 45,386
+     - 45,594
    * - hold and delay cells
      - 2,581
-     - 10,708
+     - 11,418
    * - port buffers
      - 3,195
-     - 4,193
+     - 4,206
    * - tie cells and lockup latches
      - 0
      - 292
    * - total
      - 52,809
-     - 140,622
+     - 143,767
    * - synthesized
      - 36,614
-     - 81,238
+     - 83,750
 
-The block holds 4 × 52,809 + 140,622 = 351,858 standard cells and 68 SRAMs. At the top, most of
+The block holds 4 × 52,809 + 143,767 = 354,003 standard cells and 68 SRAMs. At the top, most of
 the growth is rebuffering for setup and slew on the spine's long wires, where the broadcast and
 the return buses cross from the centre to the partitions' pins; hold cells follow the scan chains
 and the request port's data into the input queue. The run record of run 19 gives the cells before

@@ -1,5 +1,5 @@
 diff --git a/doc/integration.rst b/doc/integration.rst
-index 4d5d6e8..99a6fb5 100644
+index ca9c6d7..15c6c58 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
 @@ -161,8 +161,10 @@ What the L1 must do
@@ -58,7 +58,7 @@ index de3d41c..85caf5c 100644
       - A read returns the state after all earlier requests have issued. ``CREDITS`` includes every
         ``wb_credit`` pulse sampled at or before the edge that ends the seventh cycle before the
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 021d183..500ae65 100644
+index 1696e19..9104bbe 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -218,7 +218,8 @@ credits) and a free request-queue entry. It allocates the pending entry, whose i

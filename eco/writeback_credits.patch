@@ -17,7 +17,7 @@ index 0713c70..90e7309 100644
       - A two-entry input queue with a registered ``req_ready`` accepted only one request every other
         cycle.
 diff --git a/doc/integration.rst b/doc/integration.rst
-index 07ab48a..4d5d6e8 100644
+index 305836e..ca9c6d7 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
 @@ -175,5 +175,7 @@ What the register file must do
@@ -94,7 +94,7 @@ index 6a9d411..de3d41c 100644
       - The counter stays at 127 and the extra credits are lost. This is a protocol error of the
         register file.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 50f41ba..021d183 100644
+index 9f01bc6..1696e19 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -212,17 +212,19 @@ Global accesses

@@ -297,8 +297,9 @@ takes four points (26 cells added, 9 removed) and ECO 2 eight points (97 cells a
 the register, and 50 removed). The layouts add 57 and 190 cells with their repair buffers, resize 1
 and 8 cells of the base by threshold swaps, move none, and end at setup +6.8 and +5.98 ps and hold
 +9.53 and +9.42 ps in the flow's own timing. Both patched netlists and both layouts are proved equal
-to their patched RTL. The wrong netlists' proofs and the layout checks' bad copies (``make
-eco-mutants``) were not run on this base.
+to their patched RTL. In ``make eco-mutants`` the proof finds ECO 1's wrong netlist different (exit
+1), ends undecided on ECO 2's (exit 2) as before, and the layout checks' three bad copies fail on
+both ECOs.
 
 With stand-in RTL changes written to the plan of each ECO, on the routed top of run 17 (160,295
 cells), the step found one point of six cells for the credit check and eight points of 89 cells

@@ -350,3 +350,16 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 94,007 repair and hold cells
      - 12,543 / 117,723
      - `Hold cells cut at their cause, and the repair buffers tried <027_hold_at_cause.rst>`_
+   * - 28
+     - both
+     - f69c0c1 to 094a154
+     - four design mends; the partition laid out from the same RTL and the top laid out again, signed
+       off (SIGNOFF PASS at the partition, SIGNOFF PASS at the top)
+     - \+8.1 / \+38.0 (sign-off); \+13.6 (flat)
+     - 0
+     - \+3.3 / \+8.0 (sign-off); \+4.3 (flat)
+     - 0
+     - 0
+     - 52,809 / 143,767
+     - 12,652 / 119,000
+     - `Four design mends, the top laid out again <028_design_mends.rst>`_

@@ -299,7 +299,9 @@ and 8 cells of the base by threshold swaps, move none, and end at setup +6.8 and
 +9.53 and +9.42 ps in the flow's own timing. Both patched netlists and both layouts are proved equal
 to their patched RTL. In ``make eco-mutants`` the proof finds ECO 1's wrong netlist different (exit
 1), ends undecided on ECO 2's (exit 2) as before, and the layout checks' three bad copies fail on
-both ECOs.
+both ECOs. The sign-off command's whole run on this ECO revision passed (SIGNOFF PASS, 30 checks,
+run 28): its frozen check counts 247 cells added, 59 removed, 9 resized, none moved and 650 nets
+rerouted against the base top's final layout, with ports, pins, outline and clock tree unchanged.
 
 With stand-in RTL changes written to the plan of each ECO, on the routed top of run 17 (160,295
 cells), the step found one point of six cells for the credit check and eight points of 89 cells

@@ -205,5 +205,32 @@ and CI's trial::
 Setup +37.95 ps at SS and hold +8.03 ps at FF (release 1.0.1: +20.24 and +10.41 ps), power 329.87
 mW (324.32), static drop 1.78% VDD and 1.95% VSS of 2% at the pending table's register files as
 before, and the worst slew in limits (``l1req_sector[3]``, 0.1295 ns of 0.15). DRC ran on 378 of
-the 1,886 windows and LVS traced 152,841 nets, both passing. The ECO revision's sign-off and the
-scan shift of both revisions have not run on this run's layouts.
+the 1,886 windows and LVS traced 152,841 nets, both passing.
+
+The ECO revision's top was signed off afterwards on the same build, alone on the machine but for
+two scan shifts that were stopped (below), from a checkout of 8582372, whose RTL, constraints and
+flow are f3a36dd's (later commits changed documents and the patches' index lines only), with
+``--record``; it took 11,533 s::
+
+    SIGNOFF PASS appledore_lsu-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Against the base top's final layout the frozen check counts 247 cells added, 59 removed, 9
+resized, none moved and 650 nets rerouted, the sums of the two ECO layouts above; ports, pins,
+outline and clock tree are unchanged. Setup +14.87 ps at SS (``u_issue.credit_q[2]`` to the read
+address of a pending-table SRAM, ECO 1's credit check) and hold +7.92 ps at FF, the base top's
+worst hold path; release 1.0.1's ECO revision gave +15.88 and +9.94 ps. Power 329.96 mW, static
+drop 1.78% VDD and 1.95% VSS of 2% at the pending table's SRAMs as at the base top, worst slew
+``l1req_sector[3]`` 0.1295 ns of 0.15, and the goals pass: 247 cells added of at most 400, none
+moved, outline 182,565 um2. DRC ran on 378 of 1,886 windows and LVS traced 153,029 nets, both
+passing. The bench figures equal the base top's (3,778 cycles, one line request and one line
+response a cycle).
+
+Scan shift
+----------
+
+The base's scan shift (``make scan-shift``) was started beside the ECO revision's sign-off once
+the sign-off's drop analysis had ended, at three compile jobs and marked to be killed first. The
+sign-off held about 25 GB; while the simulator compiled the top's model the free memory fell to 2
+GB, and the memory guard stopped the shift after 25 minutes (the partition's shift had passed
+again). The ECO revision's scan shift, started next, was stopped while the simulator built its
+model. Both were run again after the sign-off, with the machine to themselves.

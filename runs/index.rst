@@ -352,12 +352,12 @@ the flow's design area (cells and macros). Each run that decided something has a
      - `Hold cells cut at their cause, and the repair buffers tried <027_hold_at_cause.rst>`_
    * - 28
      - both
-     - f69c0c1 to 094a154
+     - f69c0c1 to 094a154 (the ECO revision's sign-off from 8582372)
      - four design mends; the partition laid out from the same RTL and the top laid out again, signed
-       off (SIGNOFF PASS at the partition, SIGNOFF PASS at the top)
-     - \+8.1 / \+38.0 (sign-off); \+13.6 (flat)
+       off (SIGNOFF PASS at the partition, at the top and at the ECO revision's top)
+     - \+8.1 / \+38.0 (sign-off); \+13.6 (flat); \+14.9 (sign-off, ECO revision's top)
      - 0
-     - \+3.3 / \+8.0 (sign-off); \+4.3 (flat)
+     - \+3.3 / \+8.0 (sign-off); \+4.3 (flat); \+7.9 (sign-off, ECO revision's top)
      - 0
      - 0
      - 52,809 / 143,767

@@ -21,20 +21,22 @@ appledore_lsu,wire_length_um,3.69132e+06
 appledore_lsu-eco,bench_coalesced_global_loads_per_cycle,1
 appledore_lsu-eco,bench_coalesced_global_store_lines_per_cycle,1
 appledore_lsu-eco,bench_conflict_free_load_latency,7
-appledore_lsu-eco,bench_cycles,3674
+appledore_lsu-eco,bench_cycles,3778
+appledore_lsu-eco,bench_line_requests_per_cycle,1
+appledore_lsu-eco,bench_line_responses_per_cycle,1
 appledore_lsu-eco,bench_warp_accesses_per_cycle,1
-appledore_lsu-eco,cell_area_um2,20107.3
+appledore_lsu-eco,cell_area_um2,20759.5
 appledore_lsu-eco,core_area_um2,67996.5
 appledore_lsu-eco,die_area_um2,182565
 appledore_lsu-eco,excepted_endpoints,0
 appledore_lsu-eco,exceptions,2
-appledore_lsu-eco,hold_slack_ns,0.009944
+appledore_lsu-eco,hold_slack_ns,0.007921
 appledore_lsu-eco,period_ns,0.952
-appledore_lsu-eco,power_mw,324.339
-appledore_lsu-eco,setup_slack_ns,0.015882
-appledore_lsu-eco,synth_cells,81529
-appledore_lsu-eco,timed_endpoints,118726
-appledore_lsu-eco,wire_length_um,3.68668e+06
+appledore_lsu-eco,power_mw,329.963
+appledore_lsu-eco,setup_slack_ns,0.014865
+appledore_lsu-eco,synth_cells,83503
+appledore_lsu-eco,timed_endpoints,122868
+appledore_lsu-eco,wire_length_um,3.69783e+06
 bank_partition,bench_coalesced_global_loads_per_cycle,1
 bank_partition,bench_coalesced_global_store_lines_per_cycle,1
 bank_partition,bench_conflict_free_load_latency,7

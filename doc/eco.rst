@@ -302,6 +302,8 @@ to their patched RTL. In ``make eco-mutants`` the proof finds ECO 1's wrong netl
 both ECOs. The sign-off command's whole run on this ECO revision passed (SIGNOFF PASS, 30 checks,
 run 28): its frozen check counts 247 cells added, 59 removed, 9 resized, none moved and 650 nets
 rerouted against the base top's final layout, with ports, pins, outline and clock tree unchanged.
+ECO 2's register enters chain 2, whose traced length grows from 5,824 to 5,825 flops, and the
+ECO revision's scan shift passes on all eight chains (run 28).
 
 With stand-in RTL changes written to the plan of each ECO, on the routed top of run 17 (160,295
 cells), the step found one point of six cells for the credit check and eight points of 89 cells

@@ -233,4 +233,26 @@ the sign-off's drop analysis had ended, at three compile jobs and marked to be k
 sign-off held about 25 GB; while the simulator compiled the top's model the free memory fell to 2
 GB, and the memory guard stopped the shift after 25 minutes (the partition's shift had passed
 again). The ECO revision's scan shift, started next, was stopped while the simulator built its
-model. Both were run again after the sign-off, with the machine to themselves.
+model. Both were run again after the sign-off, side by side with the machine to themselves (the
+ECO revision's ten minutes after the base's), and both passed::
+
+    bank_partition: shift pass
+    appledore_lsu: shift pass
+    appledore_lsu_eco: shift pass
+
+Each of the partition's 8 chains holds 653 flops. The top's chains, traced through all four
+partitions, hold 5,824, 5,825, 5,824, 5,825, 5,825, 5,824, 5,825 and 5,825 flops with 4 lock-up
+latches each; the ECO revision's are the same but for chain 2, which ECO 2's register takes to
+5,825. A pattern of 512 bits went through each chain and came out as shifted in (``SCAN SHIFT
+PASS``); the top's simulation took 1,016 s. The base's run took 52 minutes and the ECO
+revision's 42. With no sign-off beside them the two builds used at most 32 GB together at the
+five-minute samples (14 GB free at the lowest), which is why they cannot share the machine with a
+top's sign-off that holds about 25 GB.
+
+Hand-off
+--------
+
+``make handoff`` then collected both revisions from this build in about 90 s: 48 files and a manifest,
+4.2 GB, with each level's database, DEF, GDS, netlist, SPEF, SDC of both modes, LEF, Liberty views
+at three corners and sign-off report. The three reports it holds are ``SIGNOFF PASS`` at
+``bank_partition``, ``appledore_lsu`` and ``appledore_lsu-eco``.

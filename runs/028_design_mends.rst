@@ -256,3 +256,16 @@ Hand-off
 4.2 GB, with each level's database, DEF, GDS, netlist, SPEF, SDC of both modes, LEF, Liberty views
 at three corners and sign-off report. The three reports it holds are ``SIGNOFF PASS`` at
 ``bank_partition``, ``appledore_lsu`` and ``appledore_lsu-eco``.
+
+Release bar
+-----------
+
+The partition's release run followed on the same build, alone on the machine, from a checkout of
+a71609a::
+
+    signoff run signoff/bank_partition.toml --release -j 8 -D build=build --out build/release/bank_partition
+    SIGNOFF PASS bank_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the partition's 19 figures in ``runs/signoff.csv`` with this run's and
+found each as recorded; its last check ended at 2,525 s. The release runs of the two tops (about three hours each,
+one at a time) have not run on this run's layouts.

@@ -354,7 +354,8 @@ the flow's design area (cells and macros). Each run that decided something has a
      - both
      - f69c0c1 to 094a154 (the ECO revision's sign-off from 8582372)
      - four design mends; the partition laid out from the same RTL and the top laid out again, signed
-       off (SIGNOFF PASS at the partition, at the top and at the ECO revision's top)
+       off (SIGNOFF PASS at the partition, at the top and at the ECO revision's top); scan shift of
+       both revisions, the hand-off and the partition's release bar
      - \+8.1 / \+38.0 (sign-off); \+13.6 (flat); \+14.9 (sign-off, ECO revision's top)
      - 0
      - \+3.3 / \+8.0 (sign-off); \+4.3 (flat); \+7.9 (sign-off, ECO revision's top)

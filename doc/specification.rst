@@ -954,10 +954,13 @@ line return with lanes in both groups takes two back-to-back passes, and its bea
 A return whose lanes sit in one group takes one pass, and a two-pass return frees its
 response-buffer entry at its second pass. A global load's line group can issue in the cycle of that
 second pass, since it sends nothing to the partitions. A two-pass return does not start in a cycle
-in which the slot will next be held by a newly compared instruction other than a global load with
-active lanes, because its second pass would delay that instruction. The head therefore keeps
-priority at this setting too, and global loads issue one line group a cycle while two-pass returns
-flow.
+after which the head can issue, because its second pass would delay the head. That is a cycle in
+which a newly compared instruction other than a global load with active lanes will hold the slot
+next, or in which the compared head waits only for that one cycle: the free cycle after a
+read-modify-write pass, or a credit whose pulse is added at the end of the cycle. The head
+therefore keeps priority at this setting too, and global loads issue one line group a cycle while
+two-pass returns flow. A refusal for a waiting head is followed by the head's issue in the next
+cycle, so a refused return still gets the slot within the wait given under Line returns.
 
 Each lane group takes one pass for each conflict way among its own lanes, and a shared load sent
 into an idle issue stage returns 6 + *p* cycles after its accept for *p* passes, 8 cycles without

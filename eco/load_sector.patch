@@ -58,7 +58,7 @@ index de3d41c..85caf5c 100644
       - A read returns the state after all earlier requests have issued. ``CREDITS`` includes every
         ``wb_credit`` pulse sampled at or before the edge that ends the seventh cycle before the
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 1696e19..9104bbe 100644
+index 59c39fc..4fe0a5a 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -218,7 +218,8 @@ credits) and a free request-queue entry. It allocates the pending entry, whose i
@@ -71,7 +71,7 @@ index 1696e19..9104bbe 100644
  
  A store group needs a free request-queue entry and, in the base revision, at least one credit (none
  after the first ECO). It allocates the entry with its descriptor (store, id 0, line, and the OR of
-@@ -1020,6 +1021,11 @@ at three credits and checks that a shared load, an atomic and a configuration re
+@@ -1023,6 +1024,11 @@ at three credits and checks that a shared load, an atomic and a configuration re
  two credits and issue on the third pulse, that stores issue with none, and that a global load over
  32 lines completes with three. The patched netlist is proven equivalent to the patched RTL.
  
@@ -207,10 +207,10 @@ index 11ff343..beb7b40 100644
        CFG_CREDITS:         read_data = {{(DATA_W - CREDIT_W){1'b0}}, credits};
        CFG_INSTRUCTIONS:    read_data = instructions_next;
 diff --git a/rtl/top/issue_stage.sv b/rtl/top/issue_stage.sv
-index 12d3185..27e0f45 100644
+index 7be12a1..d37e92a 100644
 --- a/rtl/top/issue_stage.sv
 +++ b/rtl/top/issue_stage.sv
-@@ -510,10 +510,14 @@ module issue_stage
+@@ -523,10 +523,14 @@ module issue_stage
      end
    end
  
@@ -226,7 +226,7 @@ index 12d3185..27e0f45 100644
  
    // Configuration registers
    logic [DATA_W-1:0] config_value;
-@@ -526,6 +530,7 @@ module issue_stage
+@@ -539,6 +543,7 @@ module issue_stage
      .write_data         (lane_data[0][2:0]),
      .read_data          (config_value),
      .credits            (credit_q),
@@ -235,7 +235,7 @@ index 12d3185..27e0f45 100644
      .bad_op             (instruction_done & instruction.reserved),
      .cas_order          (instruction_done & instruction.cas_out_of_order),
 diff --git a/tb/README.rst b/tb/README.rst
-index 95785d0..bdfafca 100644
+index 872d530..9b7e142 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -7,7 +7,9 @@ RTL and on a netlist. Every request that the block accepts is handed to the refe
@@ -270,8 +270,8 @@ index 95785d0..bdfafca 100644
         reserved operation (BAD_OP), an unexpected and a repeated L1 id (UNEXPECTED_ID), two broken CAS
         pairs (CAS_ORDER), RW1C clearing, the event counters, and config writes ordered against requests
         in flight.
-@@ -113,7 +118,7 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
-        at 16 lanes a pass (see below).
+@@ -117,7 +122,7 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
+        after the atomic's pass).
     * - ``random`` with ``+seed=1`` and ``+seed=2``
       - Random legal traffic of every kind, with random L1 and register file behaviour, checked against
 -       the model.
@@ -279,7 +279,7 @@ index 95785d0..bdfafca 100644
  
  Figures
  -------
-@@ -237,6 +242,16 @@ that change in a copy of the first ECO's sources (``git apply``), and the ``cred
+@@ -241,6 +246,16 @@ that change in a copy of the first ECO's sources (``git apply``), and the ``cred
  It does: three line requests of the held 32-line load go out instead of one, and the beats that follow
  find the register file's single entry taken and leave fewer than two credits unused.
  
@@ -297,7 +297,7 @@ index 95785d0..bdfafca 100644
  -------
  
 diff --git a/tb/appledore_lsu_tb.sv b/tb/appledore_lsu_tb.sv
-index c66c8e1..b56c52c 100644
+index cc47dd5..e6e4ed8 100644
 --- a/tb/appledore_lsu_tb.sv
 +++ b/tb/appledore_lsu_tb.sv
 @@ -288,6 +288,22 @@ module appledore_lsu_tb;

@@ -94,7 +94,7 @@ index 6a9d411..de3d41c 100644
       - The counter stays at 127 and the extra credits are lost. This is a protocol error of the
         register file.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 9f01bc6..1696e19 100644
+index b055278..59c39fc 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -212,17 +212,19 @@ Global accesses
@@ -143,7 +143,7 @@ index 9f01bc6..1696e19 100644
  Line returns
  ------------
  
-@@ -999,16 +1009,16 @@ partitions, the macro placement and the clock tree as they are. New flops join a
+@@ -1002,16 +1012,16 @@ partitions, the macro placement and the clock tree as they are. New flops join a
  leaf and are stitched into an existing scan chain by the script. The spine's low cell density
  leaves room to place and route them next to the logic they change.
  
@@ -209,7 +209,7 @@ index 02c8c72..00e70fe 100644
          if (range.high > CREDIT_LIMIT) range.high = CREDIT_LIMIT;
        end
 diff --git a/rtl/top/issue_stage.sv b/rtl/top/issue_stage.sv
-index 0e5c20e..12d3185 100644
+index fe97624..7be12a1 100644
 --- a/rtl/top/issue_stage.sv
 +++ b/rtl/top/issue_stage.sv
 @@ -273,6 +273,7 @@ module issue_stage
@@ -239,7 +239,7 @@ index 0e5c20e..12d3185 100644
    assign bubble_ok   = ~(sram_busy_q & instruction.sram_pass);
    assign resource_ok = ~(global_op & pending_any)
                       | (rq_free & (pt_free_valid | instruction.global_store));
-@@ -437,7 +448,7 @@ module issue_stage
+@@ -441,7 +452,7 @@ module issue_stage
  
    // Writeback credits
    // A beat is reserved at the first pass of a shared load, an atomic or a config read, and at
@@ -248,7 +248,17 @@ index 0e5c20e..12d3185 100644
    // The pulse is sampled by a register that leaves reset with the first stage. A pulse counts
    // from the edge after the one that first samples rst_n high, and it is added a cycle later.
    logic reserve;
-@@ -736,8 +747,8 @@ module issue_stage
+@@ -467,7 +478,8 @@ module issue_stage
+   // Head held for this cycle only
+   // A head that does not issue keeps its credits, so with a pulse in flight the next cycle's
+   // credit check sees credit_up. The read-modify-write bubble lasts one cycle.
+-  assign credit_ok_up = (credit_up != '0) | (started_q & ~global_op);
++  assign credit_ok_up = (instruction.reserves_beat ? credit_up >= BEAT_CREDITS : credit_up != '0)
++                      | store_op | (started_q & ~global_op);
+   assign head_waits_one_cycle = compared & ~line_group_op & resource_ok
+                               & (credit_pulse_q ? credit_ok_up : credit_ok);
+ 
+@@ -748,8 +760,8 @@ module issue_stage
          else $error("SRAM pass in the cycle after a read-modify-write pass");
        assert (!(compared && group_done != (remaining == '0)))
          else $error("group completion disagrees with the retired lanes");
@@ -260,7 +270,7 @@ index 0e5c20e..12d3185 100644
          else $error("pending entry allocated while none was free");
        assert (!(rq_alloc && !rq_free))
 diff --git a/tb/README.rst b/tb/README.rst
-index 0c1f0d1..95785d0 100644
+index 330e84b..872d530 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,16 +11,19 @@ return by its warp, register and lanes.
@@ -307,7 +317,7 @@ index 0c1f0d1..95785d0 100644
     * - ``config``
       - Every register index after reset, the reserved CONTROL bit, writes to read-only registers, every
         reserved operation (BAD_OP), an unexpected and a repeated L1 id (UNEXPECTED_ID), two broken CAS
-@@ -153,8 +161,8 @@ response's time and the read's issue are not tied.
+@@ -157,8 +165,8 @@ response's time and the read's issue are not tied.
  Coverage and mutants
  --------------------
  
@@ -318,7 +328,7 @@ index 0c1f0d1..95785d0 100644
  
      signoff run signoff/appledore_lsu.toml -j 3 --only coverage,mutants --out DIR
      signoff run signoff/bank_partition.toml -j 3 --only coverage,mutants --out DIR
-@@ -215,6 +223,20 @@ kill them.
+@@ -219,6 +227,20 @@ kill them.
  The compare-and-swap case of review finding R7 at 16 lanes a pass runs in ``make lanes16``, outside the
  signed-off bench.
  
@@ -340,7 +350,7 @@ index 0c1f0d1..95785d0 100644
  -------
  
 diff --git a/tb/appledore_lsu_tb.sv b/tb/appledore_lsu_tb.sv
-index 514a678..c66c8e1 100644
+index 53ea404..cc47dd5 100644
 --- a/tb/appledore_lsu_tb.sv
 +++ b/tb/appledore_lsu_tb.sv
 @@ -104,6 +104,7 @@ module appledore_lsu_tb;
@@ -605,7 +615,7 @@ index 514a678..c66c8e1 100644
      rf_delay_max = 20;
      reset_block(3);
      initialise_rows(rows);
-@@ -2192,7 +2290,7 @@ module appledore_lsu_tb;
+@@ -2261,7 +2359,7 @@ module appledore_lsu_tb;
  
      // Settings that must hold from the first reset
      if (test_name == "credits") begin

@@ -1817,6 +1817,7 @@ module appledore_lsu_tb;
     for (int index = 0; index < 100; index++) send(stimulus.conflict_free_load(rows));
     drain();
     test_return_priority();
+    test_return_after_atomic();
     return_wait_limit = 0;
     stream_wait = 0;
     sync();
@@ -2089,6 +2090,74 @@ module appledore_lsu_tb;
     if (rate < 1.0) report($sformatf("%0d line requests beside line returns took %0d cycles", total,
                                      edge_number - first_edge + 1));
     drain();
+  endtask
+
+  // A one-lane atomic and a conflict-free load, to be sent back to back
+  function automatic void atomic_and_load(output lsu_request atomic, output lsu_request load);
+    atomic = stimulus.new_request(OP_ATOMIC_UMAX, SIZE_WORD, 32'h0000_0400);
+    atomic.address[10] = stimulus.shared_address(10, 1, 0);
+    load = stimulus.new_request(OP_LOAD_SHARED, SIZE_WORD, '1);
+    for (int lane = 0; lane < LANES; lane++) load.address[lane] = stimulus.shared_address(lane, 0, 0);
+  endfunction
+
+  // A line return against a load that follows an atomic. The cycle after the atomic's pass carries no
+  // SRAM pass, and a two-pass return must not start there, because its second pass would delay the
+  // load. Cycle 0 is the load's handshake, and the L1 offers the response from cycle -4 to cycle 2.
+  task automatic test_return_after_atomic();
+    logic [32:0] lines [$];
+    stimulus.line_list(lines, 8);
+    rf_entries = 127;
+    rf_delay_min = 1;
+    rf_delay_max = 1;
+    l1_ready_percent = 100;
+    l1_latency_min = 0;
+    l1_latency_max = 0;
+    l1_reorder = 0;
+    stream_wait = 0;
+    reset_block(3);
+    while (counted_credits < 127) tick();
+
+    for (int offer = -4; offer <= 2; offer++) begin
+      lsu_request atomic;
+      lsu_request load;
+      int base;
+      int latency_held;
+      l1_hold = 1;
+      send_line_loads(lines, offer + 4, 1);
+      while (!only_held_responses()) tick();
+      tick(4);
+
+      // Latency with the response still held, one cycle more than alone because the cycle after the
+      // atomic's pass carries no SRAM pass
+      atomic_and_load(atomic, load);
+      load.latency_limit = lanes_per_pass < LANES ? 9 : 8;
+      base = beats_total;
+      send(atomic);
+      send(load);
+      while (beats_total < base + 2) tick();
+      latency_held = int'(edge_number + 1 - load.accept_edge);
+      if (load.accept_edge != atomic.accept_edge + 1) begin
+        report($sformatf("%s was not taken in the cycle after %s", load.describe(), atomic.describe()));
+      end
+      while (!only_held_responses()) tick();
+      tick(4);
+
+      // The same pair with the response released, which must not delay the load
+      atomic_and_load(atomic, load);
+      load.latency_limit = latency_held;
+      load.label = $sformatf("behind an atomic, line response offered in cycle %0d", offer);
+      if (offer < -1) begin
+        release_response();
+        tick(-offer - 2);
+      end
+      send(atomic);
+      send(load);
+      if (offer >= -1) begin
+        tick(offer + 1);
+        release_response();
+      end
+      drain();
+    end
   endtask
 
   // Line responses offered back to back, and line requests over a long stream of global loads

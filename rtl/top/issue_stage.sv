@@ -313,8 +313,10 @@ module issue_stage
   // issues a global load group, which sends nothing to the partitions, and never inside a partly
   // issued shared instruction. With two lane groups a return needs two passes, and the second
   // one keeps the slot so that its beat is not split; a global load group can issue beside it.
-  // A two-pass return does not start while an instruction that sends passes is being compared
-  // for the slot, since its second pass would hold that instruction back a cycle.
+  // A two-pass return does not start in a cycle after which the head can issue, since its second
+  // pass would hold the head back a cycle. That is an instruction that sends passes and is being
+  // compared for the slot, or a compared head that waits only for this cycle (the free cycle after
+  // a read-modify-write pass, or a credit that arrives now).
   logic [GROUP_W-1:0] return_group_q;
   logic [GROUP_W-1:0] return_first_group;
   logic [GROUP_W-1:0] return_group;
@@ -343,6 +345,7 @@ module issue_stage
   logic shared_started;
   logic compare_line_group;
   logic head_next_passes;
+  logic head_waits_one_cycle;
 
   assign line_group_op  = instruction.global_load & ~instruction.metadata_beat;
   assign shared_started = started_q & ~global_op;
@@ -354,7 +357,8 @@ module issue_stage
 
   assign take_return    = issue_enable & ret_valid
                         & (return_open_q | (~shared_started & (~head_go | line_group_op)
-                                            & ~(return_more & head_next_passes)));
+                                            & ~(return_more & (head_next_passes
+                                                               | head_waits_one_cycle))));
   assign ret_take       = take_return & ~return_more;
 
   // A return that is offered and refused holds req_ready low from the next cycle, so the queue
@@ -455,9 +459,17 @@ module issue_stage
 
   logic [CREDIT_W-1:0] credit_up;
   logic [CREDIT_W-1:0] credit_down;
+  logic                credit_ok_up;
 
   assign credit_up   = (credit_q == '1) ? credit_q : credit_q + 1'b1;
   assign credit_down = credit_q - 1'b1;
+
+  // Head held for this cycle only
+  // A head that does not issue keeps its credits, so with a pulse in flight the next cycle's
+  // credit check sees credit_up. The read-modify-write bubble lasts one cycle.
+  assign credit_ok_up = (credit_up != '0) | (started_q & ~global_op);
+  assign head_waits_one_cycle = compared & ~line_group_op & resource_ok
+                              & (credit_pulse_q ? credit_ok_up : credit_ok);
 
   always_ff @(posedge clk) begin
     if (!rst_q1_n) begin

@@ -534,7 +534,8 @@ address or resource, and says where the order is free.
        writing ``8'hAA`` to ``0x100`` and lane 1 writing ``8'hBB`` to ``0x101`` writes both bytes.
    * - lanes of one global store writing one line
      - One line request carries all of them, merged by the same rule. Lanes on different lines give
-       one request a line, in the order of each line's lowest lane. At 16 lanes a pass
+       one request a line, in the order of each line's lowest lane (at 16 lanes a pass, its lowest
+       lane that writes a byte). At 16 lanes a pass
        (*Appledore-LSU specification*, section Lanes per pass) each lane group sends its own request
        for a line, in lane order, and takes its own cycle. A byte that both groups write goes out
        with the later group's request alone, so each request carries the bytes of its own group's

@@ -948,8 +948,9 @@ lane group on its own, so a line touched by both groups gives two store requests
 The matrix clears byte enables over the whole mask, so a byte that both groups write goes out with
 the later group alone. A store lane whose byte enables are all cleared is left out of its pass, so
 a pass never writes a word that the later group writes whole, and a reset between the two groups'
-passes leaves each word with its old value or the store's. A global store's line group whose lanes
-write no byte sends no pass and no line request, and still takes its cycle. A
+passes leaves each word with its old value or the store's. A store lane whose byte enables are all
+cleared also joins no line group, so a line whose bytes the later group all writes again gets no
+request and no cycle from the first group. A
 line return with lanes in both groups takes two back-to-back passes, and its beat is not split.
 A return whose lanes sit in one group takes one pass, and a two-pass return frees its
 response-buffer entry at its second pass. A global load's line group can issue in the cycle of that

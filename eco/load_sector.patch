@@ -16,7 +16,7 @@ index ca9c6d7..15c6c58 100644
  
  What the register file must do
 diff --git a/doc/interface.rst b/doc/interface.rst
-index de3d41c..85caf5c 100644
+index eb9ee9f..ba9c5a8 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -126,7 +126,8 @@ Every output comes straight from a register. Lane *i* of a per-lane bus sits at
@@ -41,7 +41,7 @@ index de3d41c..85caf5c 100644
     * - ``CONTROL``
       - 1
       - ``COUNT_ENABLE``, the four counters count while it is 1
-@@ -567,6 +569,15 @@ address or resource, and says where the order is free.
+@@ -568,6 +570,15 @@ address or resource, and says where the order is free.
         line, and may come before or after beats of later requests.
     * - configuration write against operations in flight
       - A write affects all requests accepted after it and no request accepted before it.
@@ -58,7 +58,7 @@ index de3d41c..85caf5c 100644
       - A read returns the state after all earlier requests have issued. ``CREDITS`` includes every
         ``wb_credit`` pulse sampled at or before the edge that ends the seventh cycle before the
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 59c39fc..4fe0a5a 100644
+index 95e3b82..cf9bfa9 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -218,7 +218,8 @@ credits) and a free request-queue entry. It allocates the pending entry, whose i
@@ -71,7 +71,7 @@ index 59c39fc..4fe0a5a 100644
  
  A store group needs a free request-queue entry and, in the base revision, at least one credit (none
  after the first ECO). It allocates the entry with its descriptor (store, id 0, line, and the OR of
-@@ -1023,6 +1024,11 @@ at three credits and checks that a shared load, an atomic and a configuration re
+@@ -1024,6 +1025,11 @@ at three credits and checks that a shared load, an atomic and a configuration re
  two credits and issue on the third pulse, that stores issue with none, and that a global load over
  32 lines completes with three. The patched netlist is proven equivalent to the patched RTL.
  

@@ -31,7 +31,7 @@ index 305836e..ca9c6d7 100644
 +giving one credit for each of its former entries, and it must give at least three. The base
 +revision, before the first ECO, issued any operation while at least one credit was available.
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6a9d411..de3d41c 100644
+index 0e85be3..eb9ee9f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -164,15 +164,18 @@ Request
@@ -70,7 +70,7 @@ index 6a9d411..de3d41c 100644
  
  The block accepts one request a cycle and issues one pass a cycle. A shared instruction takes one
  pass for each conflict way, atomics and sub-word stores take two cycles a pass, and a global
-@@ -591,10 +594,18 @@ address or resource, and says where the order is free.
+@@ -592,10 +595,18 @@ address or resource, and says where the order is free.
         therefore counts as not outstanding, but once the id has been given to a new load the block
         cannot tell, so the L1 must not repeat a response.
     * - credits running out
@@ -94,7 +94,7 @@ index 6a9d411..de3d41c 100644
       - The counter stays at 127 and the extra credits are lost. This is a protocol error of the
         register file.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b055278..59c39fc 100644
+index 2ccecb8..95e3b82 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -212,17 +212,19 @@ Global accesses
@@ -143,7 +143,7 @@ index b055278..59c39fc 100644
  Line returns
  ------------
  
-@@ -1002,16 +1012,16 @@ partitions, the macro placement and the clock tree as they are. New flops join a
+@@ -1003,16 +1013,16 @@ partitions, the macro placement and the clock tree as they are. New flops join a
  leaf and are stitched into an existing scan chain by the script. The spine's low cell density
  leaves room to place and route them next to the logic they change.
  

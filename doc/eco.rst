@@ -297,7 +297,9 @@ takes four points (26 cells added, 9 removed) and ECO 2 eight points (97 cells a
 the register, and 50 removed). The layouts add 57 and 190 cells with their repair buffers, resize 1
 and 8 cells of the base by threshold swaps, move none, and end at setup +6.8 and +5.98 ps and hold
 +9.53 and +9.42 ps in the flow's own timing. Both patched netlists and both layouts are proved equal
-to their patched RTL. In ``make eco-mutants`` the proof finds ECO 1's wrong netlist different (exit
+to their patched RTL. Run 29 changed the base's RTL only in logic that folds away at 32 lanes a
+pass, and ECO 1's patch gained the matching line. The chain on that base took the same points and
+gave the same layouts byte for byte, again proved equal to their patched RTL. In ``make eco-mutants`` the proof finds ECO 1's wrong netlist different (exit
 1), ends undecided on ECO 2's (exit 2) as before, and the layout checks' three bad copies fail on
 both ECOs. The sign-off command's whole run on this ECO revision passed (SIGNOFF PASS, 30 checks,
 run 28): its frozen check counts 247 cells added, 59 removed, 9 resized, none moved and 650 nets

@@ -364,3 +364,18 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 52,809 / 143,767
      - 12,652 / 119,000
      - `Four design mends, the top laid out again <028_design_mends.rst>`_
+   * - 29
+     - both
+     - ba6ccd3 to a68c92e
+     - a line return behind a read-modify-write pass mended at 16 lanes a pass (the top's netlist
+       unchanged at 32, run 28's layouts kept); routed netlists proved equal to the new RTL, the ECO
+       chain again, the partition signed off again, the top's first sign-off failed on the levels
+       check alone
+     - \+8.1 / \+38.0 (sign-off, the top's run failing levels)
+     - 0
+     - \+3.3 / \+8.0 (sign-off, the top's run failing levels)
+     - 0
+     - 0
+     - 52,809 / 143,767
+     - 12,652 / 119,000
+     - `A line return behind a read-modify-write pass, at 16 lanes <029_return_after_rmw.rst>`_

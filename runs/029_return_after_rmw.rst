@@ -1,0 +1,151 @@
+====================================================================
+Run 29: a line return behind a read-modify-write pass, at 16 lanes
+====================================================================
+
+At 16 lanes a pass, a conflict-free shared load sent right behind an atomic returned a cycle later
+when the L1 offered a two-pass line response around the atomic's handshake. Run 28 had mended the
+same cause for a load that is being compared, but not for a head that is compared and held for
+one cycle. This run mends the cause in the issue stage, adds a test to the bench, and shows that
+the change folds away at 32 lanes a pass: synthesis gives the top's netlist byte for byte as
+before, so run 28's layouts stand. The routed netlists were proved equal to the changed RTL, the ECO
+chain ran again on the new base, and both tops were signed off again. Two sentences of the
+documents on global stores at 16 lanes a pass were brought in line with the design in the same
+run.
+
+Cause and mend
+--------------
+
+A two-pass return starts in any cycle in which the head does not issue and has not started, and
+its second pass keeps the slot, so ``head_go`` waits for it. Run 28 refused the start while an
+instruction that sends passes is being compared (``head_next_passes``). In the case below the load
+is already compared in cycle 2, and only the free cycle after the atomic's read-modify-write pass
+holds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Before the mend
+     - After
+   * - -1
+     - ``ATOMIC_UMAX`` taken (one lane), the L1's response taken
+     - the same
+   * - 0
+     - ``LOAD_SHARED`` taken (32 lanes, no conflict)
+     - the same
+   * - 1
+     - the atomic's pass, the return refused
+     - the same
+   * - 2
+     - free cycle, the return's first pass
+     - free cycle, the return refused
+   * - 3
+     - the return's second pass holds the load
+     - the load's first pass
+   * - 4, 5
+     - the load's passes
+     - the load's second pass, then the return's first
+   * - ``wb_valid`` of the load
+     - cycle 10
+     - cycle 9, as without the response
+
+``head_waits_one_cycle`` now also refuses the start when the compared head waits only for this
+cycle: the read-modify-write bubble, or a credit whose pulse is added at the end of the cycle
+(``credit_ok_up`` is the credit check with the pulse added). A head held by neither issues in the
+next cycle, because its request-queue space and pending entries can only be taken by itself, so a
+refused return still gets the slot within the bound of *Appledore-LSU specification*, section Line
+returns. ECO 1's patch changes the credit check, so it also gives ``credit_ok_up`` its rule.
+
+Tests
+-----
+
+The ``line_priority`` run gained a case: a one-lane atomic and a conflict-free load are sent back
+to back, first with a line response held to measure the load's latency, then with the response
+offered in each cycle from 4 before to 2 after the load's handshake, and the load must return no
+later. The bench was built with the simulator at 16 lanes a pass on the RTL before the mend (the
+issue stage of 4f6833a) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before the mend
+     - After
+   * - ``line_priority``, 16 lanes
+     - ``BENCH FAIL``, 3 errors, for example ``LOAD_SHARED #1025 (... behind an atomic, line
+       response offered in cycle -1) took 10 cycles from its handshake to wb_valid, limit 9``
+       (offers in cycles -2, -1 and 0)
+     - ``BENCH PASS``, longest wait from a response to its beat 26 cycles (limit 31)
+   * - ``line_priority``, 32 lanes
+     - ``BENCH PASS``
+     - ``BENCH PASS``, longest wait 10 cycles
+   * - the other 11 runs, both settings
+     - ``BENCH PASS``
+     - ``BENCH PASS``
+
+Not covered: no bench case holds the head for a credit whose pulse arrives while a two-pass return
+is offered, so that half of the mend is shown only by reasoning. The case uses one atomic lane in
+the first lane group; a sub-word shared store (which leaves the same free cycle), an atomic in the
+second group and a CAS are not tried. In the second pass the latency counts from the load's own
+handshake, and the back-to-back check runs only in the first.
+
+Layout
+------
+
+Synthesis of the changed RTL, with the flow's settings, gave the top's netlist byte for byte as
+run 28's (``cmp``; the cell and path reports are equal too), since ``return_more`` is constant at 32
+lanes a pass and the new terms go with it. The partition's RTL did not change. No layout was made:
+run 28's layouts of both levels stand, and their stages were marked current without being run
+again. The routed top's netlist was proved equal to the changed RTL::
+
+    equivalence: proved, 2270 outputs and 7952 box pins compared in 46 s
+
+The flat timing, insertion, skew, scan chain and route figures of run 28 hold for the same layout
+and were not measured again.
+
+ECO chain
+---------
+
+The ECO patches were computed again on the new base with git's three-way merge. Their hunks are
+run 28's but for ECO 1's new ``credit_ok_up`` line. ``make eco`` then ran the whole chain on run
+28's routed top, with the same result: ECO 1's patch takes 4 points (26 cells added, 9 removed) and
+its layout adds 57, removes 9, resizes 1 and moves none (setup +6.8 ps, hold +9.53 ps); ECO 2's
+takes 8 points (97 cells, one flop, 50 removed) and its layout adds 190, removes 50, resizes 8 and
+moves none (setup +5.98 ps, hold +9.42 ps). Both patched netlists and both layouts were proved equal
+to their patched RTL, and the ECO revision's final database, netlist, DEF and SPEF are byte for byte
+run 28's. Both ECOs still apply, so no ECO script or patch is retired.
+
+Sign-off
+--------
+
+The top's sign-off ran first, with ``--record``, on run 28's build and a68c92e's RTL, beside the
+ECO chain and CI's trial, and took 12,255 s. 28 checks passed, with every figure equal to run 28's
+(setup +37.95 ps at SS, hold +8.025 ps at FF, 329.87 mW, the bench's 3,778 cycles), but the levels
+check failed::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail bank_partition: build/signoff/bank_partition/report.json says PASS, but changed since: rtl/top/issue_stage.sv
+    SIGNOFF FAIL appledore_lsu (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's sign-off reads the whole design's RTL for its bench, so its report went out of date
+with the issue stage, although the partition's own RTL and netlist did not change. The levels check
+is judged when a run starts, which is why ``make signoff`` signs the partition off first. The
+figures that this run wrote to ``runs/signoff.csv`` equal the recorded ones, so the file did not
+change.
+
+The partition's sign-off then ran alone, with ``--record``, at 14 jobs, and took 2,816 s::
+
+    SIGNOFF PASS bank_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 19 figures equal run 28's (setup +8.134 ps at SS, hold +3.281 ps at FF, 63.82 mW, 36,614
+synthesized cells, the bench's 3,778 cycles, since that figure comes from the ``workload`` run).
+
+The ECO revision's sign-off started after the partition's, alone, with ``--record``. The top's
+whole run on this RTL has to follow it, one at a time. It had not ended when this record was committed.
+
+CI
+--
+
+``.ci/run`` on a clean clone of a68c92e with an empty home folder, at low priority beside the top's
+sign-off: 17 steps passed, 0 failed, in 2,259 s (``eco-bench`` 782 s, ``lanes16`` 177 s). The time
+is no measure of CI alone.

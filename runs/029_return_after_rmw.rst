@@ -140,8 +140,22 @@ The partition's sign-off then ran alone, with ``--record``, at 14 jobs, and took
 Its 19 figures equal run 28's (setup +8.134 ps at SS, hold +3.281 ps at FF, 63.82 mW, 36,614
 synthesized cells, the bench's 3,778 cycles, since that figure comes from the ``workload`` run).
 
-The ECO revision's sign-off started after the partition's, alone, with ``--record``. The top's
-whole run on this RTL has to follow it, one at a time. It had not ended when this record was committed.
+The ECO revision's sign-off was started after the partition's and stopped within a minute, since
+neither top's whole run (about 3.3 hours) could end before this run's results had to be committed.
+Both tops' whole runs on this RTL are open, one at a time, after the partition's sign-off, whose
+report stays current while none of its input files changes. The stopped run emptied the ECO
+revision's sign-off folder, so ``make handoff`` needs that sign-off again as well.
+
+Release bar
+-----------
+
+The partition's release run followed on the same build and RTL, alone on the machine, at 14 jobs::
+
+    signoff run signoff/bank_partition.toml --release -j 14 -D build=build --out build/release/bank_partition
+    SIGNOFF PASS bank_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check passed all 21 items against ``runs/signoff.csv``, and its last check ended at
+2,707 s. The tops' release runs wait for their sign-offs.
 
 CI
 --

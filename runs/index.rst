@@ -369,8 +369,8 @@ the flow's design area (cells and macros). Each run that decided something has a
      - ba6ccd3 to a68c92e
      - a line return behind a read-modify-write pass mended at 16 lanes a pass (the top's netlist
        unchanged at 32, run 28's layouts kept); routed netlists proved equal to the new RTL, the ECO
-       chain again, the partition signed off again, the top's first sign-off failed on the levels
-       check alone
+       chain again, the partition signed off again with its release bar, the top's first sign-off
+       failed on the levels check alone
      - \+8.1 / \+38.0 (sign-off, the top's run failing levels)
      - 0
      - \+3.3 / \+8.0 (sign-off, the top's run failing levels)

@@ -8,7 +8,8 @@ same cause for a load that is being compared, but not for a head that is compare
 one cycle. This run mends the cause in the issue stage, adds a test to the bench, and shows that
 the change folds away at 32 lanes a pass: synthesis gives the top's netlist byte for byte as
 before, so run 28's layouts stand. The routed netlists were proved equal to the changed RTL, the ECO
-chain ran again on the new base, and both tops were signed off again. Two sentences of the
+chain ran again on the new base, and the partition and the base top were signed off again; the ECO
+revision's whole sign-off is open. Two sentences of the
 documents on global stores at 16 lanes a pass were brought in line with the design in the same
 run.
 
@@ -141,10 +142,49 @@ Its 19 figures equal run 28's (setup +8.134 ps at SS, hold +3.281 ps at FF, 63.8
 synthesized cells, the bench's 3,778 cycles, since that figure comes from the ``workload`` run).
 
 The ECO revision's sign-off was started after the partition's and stopped within a minute, since
-neither top's whole run (about 3.3 hours) could end before this run's results had to be committed.
-Both tops' whole runs on this RTL are open, one at a time, after the partition's sign-off, whose
-report stays current while none of its input files changes. The stopped run emptied the ECO
-revision's sign-off folder, so ``make handoff`` needs that sign-off again as well.
+neither top's whole run could end before this run's results had to be committed. The stopped run
+emptied the ECO revision's sign-off folder.
+
+The top's sign-off then ran again on the same build, alone on the machine, with ``--record``, at 10
+jobs, from main at f160939 (whose RTL, bench, constraints and flow are a68c92e's), and took
+12,743 s::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS appledore_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its 19 figures equal the first run's and run 28's (setup +37.95 ps at SS, hold +8.025 ps at FF,
+329.87 mW, 83,750 synthesized cells, 122,860 timed endpoints), so ``runs/signoff.csv`` did not
+change. More jobs did not shorten the run: the DRC deck's 378 windows ended at 7,448 s, but the
+audits of the constraints (exceptions, clocks, constrained, sdc), one process a mode, ran from the
+51st minute to the end.
+
+The ECO revision's whole run, as long as the base's, could not end before this run's results had
+to be committed, and stays open. In its place, two runs limited with ``--only``, which are no
+sign-off, checked the ECO revision on main's RTL and the same build:
+
+* ``--only lock,levels,design,bench,coverage,mutants`` at 4 jobs, beside the base top's last hour
+  (977 s): all six passed, with the bench's figures of the base (3,778 cycles, conflict-free
+  latency 7)::
+
+      SIGNOFF PARTIAL appledore_lsu-eco (not signed off): 6 passed; not run: gatesim, size, equiv, ...
+
+* ``--only`` of 21 checks that read the netlists, the layout and the timing (lock, levels, size,
+  design, structure, placement, grid, frozen, equiv, rtl, crossings, macros, gatesim, parasitics,
+  electrical, slack, corners, power, lvs, ir, goals) at 12 jobs, alone (2,345 s): 20 passed, with
+  run 28's figures (setup +14.865 ps at SS, hold +7.921 ps at FF, 329.96 mW, 83,503 synthesized
+  cells; against the base top 247 cells added, 59 removed, 9 resized, none moved, 650 nets
+  rerouted). The goals check stopped with an error on its two bench figures, because the bench was
+  left out of that run; its other three items passed::
+
+      ERROR goals        3 of 5 items passed, 0 s
+              error bench_warp_accesses_per_cycle: this run measured no figure bench_warp_accesses_per_cycle; ...
+      SIGNOFF FAIL appledore_lsu-eco (not signed off): 20 passed; failed: goals; not run: bench, coverage, ...
+
+Not run on main's RTL for the ECO revision: routing, drc and the audits of the constraints
+(exceptions, clocks, constrained, sdc), and the goals check on the bench's figures. Their inputs
+are the layout, which is run 28's byte for byte, and the constraints, which did not change, and
+they passed in run 28's sign-off of this revision; that is not a sign-off on main's RTL, which
+stays open.
 
 Release bar
 -----------
@@ -155,7 +195,8 @@ The partition's release run followed on the same build and RTL, alone on the mac
     SIGNOFF PASS bank_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its record check passed all 21 items against ``runs/signoff.csv``, and its last check ended at
-2,707 s. The tops' release runs wait for their sign-offs.
+2,707 s. The base top's release run, about as long as its sign-off, has not been run; the ECO
+revision's waits for its sign-off.
 
 CI
 --

@@ -159,7 +159,7 @@ audits of the constraints (exceptions, clocks, constrained, sdc), one process a 
 51st minute to the end.
 
 The ECO revision's whole run, as long as the base's, could not end before this run's results had
-to be committed, and stays open. In its place, two runs limited with ``--only``, which are no
+to be committed, and stays open. In its place, three runs limited with ``--only``, which are no
 sign-off, checked the ECO revision on main's RTL and the same build:
 
 * ``--only lock,levels,design,bench,coverage,mutants`` at 4 jobs, beside the base top's last hour
@@ -180,10 +180,20 @@ sign-off, checked the ECO revision on main's RTL and the same build:
               error bench_warp_accesses_per_cycle: this run measured no figure bench_warp_accesses_per_cycle; ...
       SIGNOFF FAIL appledore_lsu-eco (not signed off): 20 passed; failed: goals; not run: bench, coverage, ...
 
-Not run on main's RTL for the ECO revision: routing, drc and the audits of the constraints
-(exceptions, clocks, constrained, sdc), and the goals check on the bench's figures. Their inputs
-are the layout, which is run 28's byte for byte, and the constraints, which did not change, and
-they passed in run 28's sign-off of this revision; that is not a sign-off on main's RTL, which
+* ``--only bench,slack,power,goals`` at 12 jobs, alone (1,604 s): bench, slack and power passed
+  with the same figures; goals passed its two bench items and stopped with an error on the three
+  that the second run had passed (die area, cells added, cells moved), not measured in this run::
+
+      ERROR goals        2 of 5 items passed, 0 s
+      SIGNOFF FAIL appledore_lsu-eco (not signed off): 3 passed; failed: goals; not run: lock, ...
+
+  A run of ``bench,slack,power,goals,routing`` before it was stopped after 35 minutes, four of the
+  routing check's tiles in, since it could not end before this run's results had to be committed.
+
+Each of the five goals passed in one of the last two runs, but no run judged all five. Not run on
+main's RTL for the ECO revision: routing, drc and the audits of the constraints (exceptions,
+clocks, constrained, sdc). Their inputs are the layout, which is run 28's byte for byte, and the
+constraints, which did not change, and they passed in run 28's sign-off of this revision; that is not a sign-off on main's RTL, which
 stays open.
 
 Release bar

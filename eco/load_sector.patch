@@ -235,7 +235,7 @@ index 7be12a1..d37e92a 100644
      .bad_op             (instruction_done & instruction.reserved),
      .cas_order          (instruction_done & instruction.cas_out_of_order),
 diff --git a/tb/README.rst b/tb/README.rst
-index 872d530..9b7e142 100644
+index f8c2c13..13b897d 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -7,7 +7,9 @@ RTL and on a netlist. Every request that the block accepts is handed to the refe
@@ -270,8 +270,8 @@ index 872d530..9b7e142 100644
         reserved operation (BAD_OP), an unexpected and a repeated L1 id (UNEXPECTED_ID), two broken CAS
         pairs (CAS_ORDER), RW1C clearing, the event counters, and config writes ordered against requests
         in flight.
-@@ -117,7 +122,7 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
-        after the atomic's pass).
+@@ -123,7 +128,7 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
+        return may not start in the cycle in which the credit is added).
     * - ``random`` with ``+seed=1`` and ``+seed=2``
       - Random legal traffic of every kind, with random L1 and register file behaviour, checked against
 -       the model.
@@ -279,7 +279,7 @@ index 872d530..9b7e142 100644
  
  Figures
  -------
-@@ -241,6 +246,16 @@ that change in a copy of the first ECO's sources (``git apply``), and the ``cred
+@@ -247,6 +252,16 @@ that change in a copy of the first ECO's sources (``git apply``), and the ``cred
  It does: three line requests of the held 32-line load go out instead of one, and the beats that follow
  find the register file's single entry taken and leave fewer than two credits unused.
  
@@ -297,7 +297,7 @@ index 872d530..9b7e142 100644
  -------
  
 diff --git a/tb/appledore_lsu_tb.sv b/tb/appledore_lsu_tb.sv
-index cc47dd5..e6e4ed8 100644
+index 619f23c..fba7dd9 100644
 --- a/tb/appledore_lsu_tb.sv
 +++ b/tb/appledore_lsu_tb.sv
 @@ -288,6 +288,22 @@ module appledore_lsu_tb;

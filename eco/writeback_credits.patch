@@ -270,7 +270,7 @@ index fe97624..7be12a1 100644
          else $error("pending entry allocated while none was free");
        assert (!(rq_alloc && !rq_free))
 diff --git a/tb/README.rst b/tb/README.rst
-index 330e84b..872d530 100644
+index 2f4f172..f8c2c13 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,16 +11,19 @@ return by its warp, register and lanes.
@@ -317,7 +317,7 @@ index 330e84b..872d530 100644
     * - ``config``
       - Every register index after reset, the reserved CONTROL bit, writes to read-only registers, every
         reserved operation (BAD_OP), an unexpected and a repeated L1 id (UNEXPECTED_ID), two broken CAS
-@@ -157,8 +165,8 @@ response's time and the read's issue are not tied.
+@@ -163,8 +171,8 @@ response's time and the read's issue are not tied.
  Coverage and mutants
  --------------------
  
@@ -328,7 +328,7 @@ index 330e84b..872d530 100644
  
      signoff run signoff/appledore_lsu.toml -j 3 --only coverage,mutants --out DIR
      signoff run signoff/bank_partition.toml -j 3 --only coverage,mutants --out DIR
-@@ -219,6 +227,20 @@ kill them.
+@@ -225,6 +233,20 @@ kill them.
  The compare-and-swap case of review finding R7 at 16 lanes a pass runs in ``make lanes16``, outside the
  signed-off bench.
  
@@ -350,7 +350,7 @@ index 330e84b..872d530 100644
  -------
  
 diff --git a/tb/appledore_lsu_tb.sv b/tb/appledore_lsu_tb.sv
-index 53ea404..cc47dd5 100644
+index 9113297..619f23c 100644
 --- a/tb/appledore_lsu_tb.sv
 +++ b/tb/appledore_lsu_tb.sv
 @@ -104,6 +104,7 @@ module appledore_lsu_tb;
@@ -615,7 +615,26 @@ index 53ea404..cc47dd5 100644
      rf_delay_max = 20;
      reset_block(3);
      initialise_rows(rows);
-@@ -2261,7 +2359,7 @@ module appledore_lsu_tb;
+@@ -2221,13 +2319,15 @@ module appledore_lsu_tb;
+     l1_reorder = 0;
+     stream_wait = 0;
+ 
+-    // Two credits in all, both held by the register file after reset. The line load takes one, the
+-    // shared load the other, and each beat gives its credit back to the register file.
+-    rf_entries = 2;
++    // Two credits more than the block keeps, all held by the register file after reset. The block is
++    // kept one credit short of the threshold, so the line load and then the shared load each issue on
++    // a credit let through, and each beat gives its credit back to the register file.
++    rf_entries = CREDIT_THRESHOLD + 1;
+     rf_delay_min = 1;
+     rf_delay_max = 1;
+     rf_hold = 1;
+     reset_block(3);
++    repeat (CREDIT_THRESHOLD - 1) release_credit();
+ 
+     for (int offer = -4; offer <= 2; offer++) begin
+       lsu_request load;
+@@ -2373,7 +2473,7 @@ module appledore_lsu_tb;
  
      // Settings that must hold from the first reset
      if (test_name == "credits") begin

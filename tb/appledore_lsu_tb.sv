@@ -1758,6 +1758,10 @@ module appledore_lsu_tb;
     end
   endtask
 
+  // Requests that leave the cycle after their pass free of SRAM passes. An atomic has its one lane in
+  // the lower or the upper lane group.
+  typedef enum {LOWER_ATOMIC, BYTE_STORE, UPPER_ATOMIC, CAS_PAIR} rmw_kind;
+
   // Line responses back to back while conflict-free shared loads stream
   task automatic test_line_priority();
     int rows [$];
@@ -1817,7 +1821,11 @@ module appledore_lsu_tb;
     for (int index = 0; index < 100; index++) send(stimulus.conflict_free_load(rows));
     drain();
     test_return_priority();
-    test_return_after_atomic();
+    test_return_after_rmw(LOWER_ATOMIC);
+    test_return_after_rmw(BYTE_STORE);
+    test_return_after_rmw(UPPER_ATOMIC);
+    test_return_after_rmw(CAS_PAIR);
+    test_return_on_credit();
     return_wait_limit = 0;
     stream_wait = 0;
     sync();
@@ -2092,18 +2100,39 @@ module appledore_lsu_tb;
     drain();
   endtask
 
-  // A one-lane atomic and a conflict-free load, to be sent back to back
-  function automatic void atomic_and_load(output lsu_request atomic, output lsu_request load);
-    atomic = stimulus.new_request(OP_ATOMIC_UMAX, SIZE_WORD, 32'h0000_0400);
-    atomic.address[10] = stimulus.shared_address(10, 1, 0);
-    load = stimulus.new_request(OP_LOAD_SHARED, SIZE_WORD, '1);
-    for (int lane = 0; lane < LANES; lane++) load.address[lane] = stimulus.shared_address(lane, 0, 0);
+  // Lane i reads bank i, so the load has no conflict
+  function automatic lsu_request row_load(int row);
+    lsu_request load = stimulus.new_request(OP_LOAD_SHARED, SIZE_WORD, '1);
+    for (int lane = 0; lane < LANES; lane++) load.address[lane] = stimulus.shared_address(lane, row, 0);
+    return load;
   endfunction
 
-  // A line return against a load that follows an atomic. The cycle after the atomic's pass carries no
-  // SRAM pass, and a two-pass return must not start there, because its second pass would delay the
-  // load. Cycle 0 is the load's handshake, and the L1 offers the response from cycle -4 to cycle 2.
-  task automatic test_return_after_atomic();
+  // A one-lane read-modify-write request, after its operand for a CAS, and a conflict-free load, to be
+  // sent back to back
+  function automatic void rmw_and_load(rmw_kind kind, output lsu_request ahead [$], output lsu_request load);
+    int lane = kind == UPPER_ATOMIC ? 26 : 10;
+    lsu_request rmw;
+    ahead.delete();
+    case (kind)
+      BYTE_STORE: rmw = stimulus.new_request(OP_STORE_SHARED, SIZE_BYTE, 32'h1 << lane);
+      CAS_PAIR:   rmw = stimulus.new_request(OP_ATOMIC_CAS, SIZE_WORD, 32'h1 << lane);
+      default:    rmw = stimulus.new_request(OP_ATOMIC_UMAX, SIZE_WORD, 32'h1 << lane);
+    endcase
+    rmw.address[lane] = stimulus.shared_address(lane, 1, kind == BYTE_STORE ? 2 : 0);
+    if (kind == CAS_PAIR) begin
+      logic [31:0] compare [LANES];
+      stimulus.compare_values(rmw, 50, compare);
+      ahead.push_back(stimulus.cas_operand(rmw, compare));
+    end
+    ahead.push_back(rmw);
+    load = row_load(0);
+  endfunction
+
+  // A line return against a load that follows a read-modify-write pass. The cycle after that pass
+  // carries no SRAM pass, and a two-pass return must not start there, because its second pass would
+  // delay the load. Cycle 0 is the load's handshake, and the L1 offers the response from cycle -4 to
+  // cycle 2.
+  task automatic test_return_after_rmw(rmw_kind kind);
     logic [32:0] lines [$];
     stimulus.line_list(lines, 8);
     rf_entries = 127;
@@ -2118,8 +2147,11 @@ module appledore_lsu_tb;
     while (counted_credits < 127) tick();
 
     for (int offer = -4; offer <= 2; offer++) begin
-      lsu_request atomic;
+      lsu_request ahead [$];
       lsu_request load;
+      lsu_request rmw;
+      int lead;
+      int beats;
       int base;
       int latency_held;
       l1_hold = 1;
@@ -2128,36 +2160,116 @@ module appledore_lsu_tb;
       tick(4);
 
       // Latency with the response still held, one cycle more than alone because the cycle after the
-      // atomic's pass carries no SRAM pass
-      atomic_and_load(atomic, load);
+      // read-modify-write pass carries no SRAM pass
+      rmw_and_load(kind, ahead, load);
+      rmw = ahead[$];
       load.latency_limit = lanes_per_pass < LANES ? 9 : 8;
+      beats = 1;
+      foreach (ahead[index]) beats += int'(lsu_model::ordered_beat(ahead[index]));
       base = beats_total;
-      send(atomic);
+      foreach (ahead[index]) send(ahead[index]);
       send(load);
-      while (beats_total < base + 2) tick();
+      while (beats_total < base + beats) tick();
       latency_held = int'(edge_number + 1 - load.accept_edge);
-      if (load.accept_edge != atomic.accept_edge + 1) begin
-        report($sformatf("%s was not taken in the cycle after %s", load.describe(), atomic.describe()));
+      if (load.accept_edge != rmw.accept_edge + 1) begin
+        report($sformatf("%s was not taken in the cycle after %s", load.describe(), rmw.describe()));
       end
       while (!only_held_responses()) tick();
       tick(4);
 
-      // The same pair with the response released, which must not delay the load
-      atomic_and_load(atomic, load);
+      // The same requests with the response released, which must not delay the load
+      rmw_and_load(kind, ahead, load);
+      rmw = ahead[$];
+      lead = ahead.size();
       load.latency_limit = latency_held;
-      load.label = $sformatf("behind an atomic, line response offered in cycle %0d", offer);
-      if (offer < -1) begin
+      load.label = $sformatf("behind %s of lane %0d, line response offered in cycle %0d", op_name(rmw.op),
+                             lowest_lane(rmw.mask), offer);
+      if (offer < -lead) begin
         release_response();
-        tick(-offer - 2);
+        tick(-offer - lead - 1);
       end
-      send(atomic);
+      foreach (ahead[index]) send(ahead[index]);
       send(load);
-      if (offer >= -1) begin
-        tick(offer + 1);
+      if (offer >= -lead) begin
+        tick(offer + lead);
         release_response();
       end
       drain();
     end
+  endtask
+
+  // The register file returns one held credit at the next falling edge
+  task automatic release_credit();
+    rf_hold = 0;
+    tick();
+    rf_hold = 1;
+  endtask
+
+  // A line return against a load that waits only for a credit. The register file holds every credit
+  // back and lets one through at the edge that ends cycle 6 after the load's handshake. The block adds
+  // it in cycle 7, so the load issues in cycle 8 instead of 2 and returns 6 cycles later than in an idle
+  // block. A two-pass return must not start in cycle 7, because its second pass would delay the load.
+  // Here cycle 0 is the edge that samples the credit, and the L1 offers the response from cycle -4 to
+  // cycle 2.
+  task automatic test_return_on_credit();
+    logic [32:0] lines [$];
+    int latency_alone = lanes_per_pass < LANES ? 8 : 7;
+    stimulus.line_list(lines, 8);
+    l1_ready_percent = 100;
+    l1_latency_min = 0;
+    l1_latency_max = 0;
+    l1_reorder = 0;
+    stream_wait = 0;
+
+    // Two credits in all, both held by the register file after reset. The line load takes one, the
+    // shared load the other, and each beat gives its credit back to the register file.
+    rf_entries = 2;
+    rf_delay_min = 1;
+    rf_delay_max = 1;
+    rf_hold = 1;
+    reset_block(3);
+
+    for (int offer = -4; offer <= 2; offer++) begin
+      lsu_request load;
+      int base;
+      int latency_held;
+      l1_hold = 1;
+      send_line_loads(lines, offer + 4, 1);
+      release_credit();
+      while (!only_held_responses()) tick();
+      tick(4);
+
+      // Latency with the response still held
+      load = row_load(0);
+      base = beats_total;
+      send(load);
+      for (int cycle = -6; cycle <= 2; cycle++) begin
+        rf_hold = cycle != 0;
+        tick();
+      end
+      while (beats_total < base + 1) tick();
+      latency_held = int'(edge_number + 1 - load.accept_edge);
+      if (latency_held != latency_alone + 6) begin
+        report($sformatf("%s took %0d cycles with its credit 6 cycles after its handshake, expected %0d",
+                         load.describe(), latency_held, latency_alone + 6));
+      end
+      while (!only_held_responses()) tick();
+      tick(4);
+
+      // The same load with the response released, which must not delay it
+      load = row_load(0);
+      load.latency_limit = latency_held;
+      load.label = $sformatf("waiting for a credit, line response offered in cycle %0d", offer);
+      send(load);
+      for (int cycle = -6; cycle <= 2; cycle++) begin
+        rf_hold = cycle != 0;
+        l1_hold = cycle != offer;
+        tick();
+      end
+      l1_hold = 1;
+      drain();
+    end
+    rf_hold = 0;
   endtask
 
   // Line responses offered back to back, and line requests over a long stream of global loads

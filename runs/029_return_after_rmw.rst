@@ -8,10 +8,10 @@ same cause for a load that is being compared, but not for a head that is compare
 one cycle. This run mends the cause in the issue stage, adds a test to the bench, and shows that
 the change folds away at 32 lanes a pass: synthesis gives the top's netlist byte for byte as
 before, so run 28's layouts stand. The routed netlists were proved equal to the changed RTL, the ECO
-chain ran again on the new base, and the partition and the base top were signed off again; the ECO
-revision's whole sign-off is open. Two sentences of the
-documents on global stores at 16 lanes a pass were brought in line with the design in the same
-run.
+chain ran again on the new base, and both levels of both revisions were signed off again. The
+bench later gained four cases of the same rule, among them a load held for a credit. Two sentences
+of the documents on global stores at 16 lanes a pass were brought in line with the design in the
+same run.
 
 Cause and mend
 --------------
@@ -84,11 +84,65 @@ issue stage of 4f6833a) and after:
      - ``BENCH PASS``
      - ``BENCH PASS``
 
-Not covered: no bench case holds the head for a credit whose pulse arrives while a two-pass return
-is offered, so that half of the mend is shown only by reasoning. The case uses one atomic lane in
-the first lane group; a sub-word shared store (which leaves the same free cycle), an atomic in the
-second group and a CAS are not tried. In the second pass the latency counts from the load's own
-handshake, and the back-to-back check runs only in the first.
+That case left the credit half of the mend to reasoning, and tried one atomic lane in the first
+lane group only. Four cases were then added to the same run, written from the specification. The
+load follows a byte shared store on lane 10 (which leaves the same free cycle), an atomic on lane
+26 in the second lane group, or an ``ATOMIC_CAS`` on lane 10 after its ``CAS_OPERAND``, each
+measured as the atomic's case. In the fourth, the register file holds every credit back and lets
+one through 6 cycles after the load's handshake, and the response is offered in each cycle from 4
+before that credit to 2 after. The load's latency without the response must be 6 cycles above an
+idle block's (13 cycles, 14 at 16 lanes a pass), which shows that it waited for that credit alone.
+ECO 1's patch keeps this case one credit short of its threshold of three, so the ECO revisions run
+it as well.
+
+To see that the cases reach the state, the bench was also built at 16 lanes a pass on two copies
+of the issue stage, one without the credit half of the rule (``credit_ok`` in place of the
+look-ahead while a pulse is in flight), the other without the whole ``head_waits_one_cycle`` term
+of ``take_return``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case in ``line_priority``
+     - Mended RTL, 16 and 32 lanes
+     - Without the credit half, 16 lanes
+     - Without the term, 16 lanes
+   * - atomic on lane 10
+     - pass
+     - pass
+     - fail, offers in cycles -2, -1, 0
+   * - byte store on lane 10
+     - pass
+     - pass
+     - fail, offers in cycles -2, -1, 0
+   * - atomic on lane 26
+     - pass
+     - pass
+     - fail, offers in cycles -2, -1, 0
+   * - ``ATOMIC_CAS`` on lane 10
+     - pass
+     - pass
+     - fail, offers in cycles -2, -1, 0
+   * - load held for a credit
+     - pass
+     - fail, offer in cycle -1
+     - fail, offer in cycle -1
+
+The copy without the credit half gives one error::
+
+    error: LOAD_SHARED #1171 (warp 9 reg 147 mask ffffffff size 2, waiting for a credit, line
+    response offered in cycle -1) took 15 cycles from its handshake to wb_valid, limit 14
+    BENCH FAIL
+
+At 32 lanes a pass both copies pass, because every return is one pass. The ECO revision's bench,
+built at 16 lanes a pass with both patches, passes ``line_priority`` and fails it in the same way on
+a copy without the credit half. ``make lanes16`` passed its CAS case and all 12 bench runs, and ``make eco-bench``
+passed every run of both ECO revisions with each ECO's mutant failing.
+
+Not covered: the credit half is caught at one offer only (cycle -1). The credit case holds a load
+that waits for a credit alone, not for the free cycle and a credit at once, and the credit's
+timing comes from the register file model's hold rather than its delays. In the second pass the
+latency counts from the load's own handshake, and the back-to-back check runs only in the first.
 
 Layout
 ------
@@ -158,9 +212,9 @@ change. More jobs did not shorten the run: the DRC deck's 378 windows ended at 7
 audits of the constraints (exceptions, clocks, constrained, sdc), one process a mode, ran from the
 51st minute to the end.
 
-The ECO revision's whole run, as long as the base's, could not end before this run's results had
-to be committed, and stays open. In its place, three runs limited with ``--only``, which are no
-sign-off, checked the ECO revision on main's RTL and the same build:
+The ECO revision's whole run, as long as the base's, could not end before the top's results had
+to be committed. Three runs limited with ``--only``, which are no sign-off, first checked the ECO
+revision on main's RTL and the same build:
 
 * ``--only lock,levels,design,bench,coverage,mutants`` at 4 jobs, beside the base top's last hour
   (977 s): all six passed, with the bench's figures of the base (3,778 cycles, conflict-free
@@ -190,11 +244,21 @@ sign-off, checked the ECO revision on main's RTL and the same build:
   A run of ``bench,slack,power,goals,routing`` before it was stopped after 35 minutes, four of the
   routing check's tiles in, since it could not end before this run's results had to be committed.
 
-Each of the five goals passed in one of the last two runs, but no run judged all five. Not run on
-main's RTL for the ECO revision: routing, drc and the audits of the constraints (exceptions,
-clocks, constrained, sdc). Their inputs are the layout, which is run 28's byte for byte, and the
-constraints, which did not change, and they passed in run 28's sign-off of this revision; that is not a sign-off on main's RTL, which
-stays open.
+Each of the five goals passed in one of the last two runs, but no run judged all five, and
+routing, drc and the audits of the constraints were left out. The ECO revision's whole sign-off
+then ran on the same build, alone on the machine, with ``--record``, at 10 jobs, from main at
+decebf6, and took 12,947 s::
+
+    PASS  drc          3 of 3 items passed, 7638 s
+    PASS  sdc          20 of 20 items passed, 11868 s
+    PASS  routing      5 of 5 items passed, 12947 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS appledore_lsu-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its 19 figures equal run 28's (setup +14.865 ps at SS, hold +7.921 ps at FF, 329.96 mW, 83,503
+synthesized cells), so ``runs/signoff.csv`` did not change. The frozen check allowed the 59
+placement changes and the one clock-tree change that the patches list, and the levels check passed
+against the partition's report of this run.
 
 Release bar
 -----------
@@ -205,8 +269,8 @@ The partition's release run followed on the same build and RTL, alone on the mac
     SIGNOFF PASS bank_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its record check passed all 21 items against ``runs/signoff.csv``, and its last check ended at
-2,707 s. The base top's release run, about as long as its sign-off, has not been run; the ECO
-revision's waits for its sign-off.
+2,707 s. The release runs of the two tops, each about as long as its sign-off, have not been run
+on main's RTL.
 
 CI
 --
@@ -214,3 +278,9 @@ CI
 ``.ci/run`` on a clean clone of a68c92e with an empty home folder, at low priority beside the top's
 sign-off: 17 steps passed, 0 failed, in 2,259 s (``eco-bench`` 782 s, ``lanes16`` 177 s). The time
 is no measure of CI alone.
+
+On a clean clone of the bench's new cases with the ECO patches computed again over them (the tree
+of d9f0589), at low priority beside the ECO revision's sign-off: 17 steps passed,
+0 failed, in 2,160 s. Its function checks of both levels (``--only lock,design,bench,coverage,
+mutants``) passed on the new bench in 319 s and 761 s, ``eco-bench`` in 708 s and ``lanes16`` in
+177 s.

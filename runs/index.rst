@@ -366,14 +366,15 @@ the flow's design area (cells and macros). Each run that decided something has a
      - `Four design mends, the top laid out again <028_design_mends.rst>`_
    * - 29
      - both
-     - ba6ccd3 to a68c92e (the top's sign-off on f160939)
+     - ba6ccd3 to d9f0589 (the top's sign-off on f160939, the ECO revision's on decebf6)
      - a line return behind a read-modify-write pass mended at 16 lanes a pass (the top's netlist
        unchanged at 32, run 28's layouts kept); routed netlists proved equal to the new RTL, the ECO
-       chain again, the partition signed off again with its release bar, the top signed off again
-       (its first run failed the levels check alone); the ECO revision's checks in limited runs
-     - \+8.1 / \+38.0 (sign-off)
+       chain again, the partition signed off again with its release bar, the top and the ECO
+       revision's top signed off again (the top's first run failed the levels check alone); four
+       more bench cases of the rule
+     - \+8.1 / \+38.0 (sign-off); \+14.9 (sign-off, ECO revision's top)
      - 0
-     - \+3.3 / \+8.0 (sign-off)
+     - \+3.3 / \+8.0 (sign-off); \+7.9 (sign-off, ECO revision's top)
      - 0
      - 0
      - 52,809 / 143,767

@@ -260,6 +260,21 @@ synthesized cells), so ``runs/signoff.csv`` did not change. The frozen check all
 placement changes and the one clock-tree change that the patches list, and the levels check passed
 against the partition's report of this run.
 
+The bench's four later cases (d9f0589) put the partition's report out of date again, since its
+bench reads the whole design. The partition's sign-off ran again on d9f0589, with ``--record``, at
+14 jobs, and took 3,037 s::
+
+    SIGNOFF PASS bank_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 19 figures are unchanged. The tops' function checks on the new bench passed in limited runs,
+which are no sign-off: the base top's in the CI trial below (lock, design, bench, coverage, mutants,
+761 s) and the ECO revision's at 4 jobs beside the partition's run::
+
+    SIGNOFF PARTIAL appledore_lsu-eco (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+The tops' whole sign-offs stand on the bench before these cases (f160939 and decebf6). The new
+cases change neither the RTL nor the layouts, and the checks that read the bench passed on them.
+
 Release bar
 -----------
 

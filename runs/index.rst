@@ -371,7 +371,7 @@ the flow's design area (cells and macros). Each run that decided something has a
        unchanged at 32, run 28's layouts kept); routed netlists proved equal to the new RTL, the ECO
        chain again, the partition signed off again with its release bar, the top and the ECO
        revision's top signed off again (the top's first run failed the levels check alone); four
-       more bench cases of the rule
+       more bench cases of the rule, and the partition signed off on them
      - \+8.1 / \+38.0 (sign-off); \+14.9 (sign-off, ECO revision's top)
      - 0
      - \+3.3 / \+8.0 (sign-off); \+7.9 (sign-off, ECO revision's top)

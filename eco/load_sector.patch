@@ -235,7 +235,7 @@ index 7be12a1..d37e92a 100644
      .bad_op             (instruction_done & instruction.reserved),
      .cas_order          (instruction_done & instruction.cas_out_of_order),
 diff --git a/tb/README.rst b/tb/README.rst
-index f8c2c13..13b897d 100644
+index fcf13ef..456a317 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -7,7 +7,9 @@ RTL and on a netlist. Every request that the block accepts is handed to the refe
@@ -269,8 +269,8 @@ index f8c2c13..13b897d 100644
 +       behind it, ``LOAD_SECTOR`` cleared by a reset, writes to read-only registers, every
         reserved operation (BAD_OP), an unexpected and a repeated L1 id (UNEXPECTED_ID), two broken CAS
         pairs (CAS_ORDER), RW1C clearing, the event counters, and config writes ordered against requests
-        in flight.
-@@ -123,7 +128,7 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
+        in flight. Then every register index again after a reset that comes with all three STATUS flags
+@@ -124,7 +129,7 @@ Each run is one ``+test=`` value. The clock period comes from ``+period_ns`` (0.
         return may not start in the cycle in which the credit is added).
     * - ``random`` with ``+seed=1`` and ``+seed=2``
       - Random legal traffic of every kind, with random L1 and register file behaviour, checked against
@@ -279,7 +279,7 @@ index f8c2c13..13b897d 100644
  
  Figures
  -------
-@@ -247,6 +252,16 @@ that change in a copy of the first ECO's sources (``git apply``), and the ``cred
+@@ -248,6 +253,16 @@ that change in a copy of the first ECO's sources (``git apply``), and the ``cred
  It does: three line requests of the held 32-line load go out instead of one, and the beats that follow
  find the register file's single entry taken and leave fewer than two credits unused.
  
@@ -297,7 +297,7 @@ index f8c2c13..13b897d 100644
  -------
  
 diff --git a/tb/appledore_lsu_tb.sv b/tb/appledore_lsu_tb.sv
-index 619f23c..fba7dd9 100644
+index b545e40..4552534 100644
 --- a/tb/appledore_lsu_tb.sv
 +++ b/tb/appledore_lsu_tb.sv
 @@ -288,6 +288,22 @@ module appledore_lsu_tb;

@@ -270,7 +270,7 @@ index fe97624..7be12a1 100644
          else $error("pending entry allocated while none was free");
        assert (!(rq_alloc && !rq_free))
 diff --git a/tb/README.rst b/tb/README.rst
-index 2f4f172..f8c2c13 100644
+index 61a75d2..fcf13ef 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,16 +11,19 @@ return by its warp, register and lanes.
@@ -317,7 +317,7 @@ index 2f4f172..f8c2c13 100644
     * - ``config``
       - Every register index after reset, the reserved CONTROL bit, writes to read-only registers, every
         reserved operation (BAD_OP), an unexpected and a repeated L1 id (UNEXPECTED_ID), two broken CAS
-@@ -163,8 +171,8 @@ response's time and the read's issue are not tied.
+@@ -164,8 +172,8 @@ response's time and the read's issue are not tied.
  Coverage and mutants
  --------------------
  
@@ -328,7 +328,7 @@ index 2f4f172..f8c2c13 100644
  
      signoff run signoff/appledore_lsu.toml -j 3 --only coverage,mutants --out DIR
      signoff run signoff/bank_partition.toml -j 3 --only coverage,mutants --out DIR
-@@ -225,6 +233,20 @@ kill them.
+@@ -226,6 +234,20 @@ kill them.
  The compare-and-swap case of review finding R7 at 16 lanes a pass runs in ``make lanes16``, outside the
  signed-off bench.
  
@@ -350,7 +350,7 @@ index 2f4f172..f8c2c13 100644
  -------
  
 diff --git a/tb/appledore_lsu_tb.sv b/tb/appledore_lsu_tb.sv
-index 9113297..619f23c 100644
+index 8af02b9..b545e40 100644
 --- a/tb/appledore_lsu_tb.sv
 +++ b/tb/appledore_lsu_tb.sv
 @@ -104,6 +104,7 @@ module appledore_lsu_tb;
@@ -506,7 +506,7 @@ index 9113297..619f23c 100644
 +      if (beats_total - beats != 1) begin
 +        report($sformatf("%s did not issue on the third credit", op_name(waiting[index].op)));
 +      end
-     end
++    end
 +    rf_hold = 0;
 +    drain();
 +
@@ -536,7 +536,7 @@ index 9113297..619f23c 100644
 +      if (accepted_total - base != 6) begin
 +        report($sformatf("%s did not issue on the first credit", op_name(request.op)));
 +      end
-+    end
+     end
 +    rf_hold = 0;
 +    drain();
  
@@ -615,7 +615,7 @@ index 9113297..619f23c 100644
      rf_delay_max = 20;
      reset_block(3);
      initialise_rows(rows);
-@@ -2221,13 +2319,15 @@ module appledore_lsu_tb;
+@@ -2257,13 +2355,15 @@ module appledore_lsu_tb;
      l1_reorder = 0;
      stream_wait = 0;
  
@@ -634,7 +634,7 @@ index 9113297..619f23c 100644
  
      for (int offer = -4; offer <= 2; offer++) begin
        lsu_request load;
-@@ -2373,7 +2473,7 @@ module appledore_lsu_tb;
+@@ -2409,7 +2509,7 @@ module appledore_lsu_tb;
  
      // Settings that must hold from the first reset
      if (test_name == "credits") begin

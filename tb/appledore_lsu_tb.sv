@@ -1668,6 +1668,42 @@ module appledore_lsu_tb;
     end
     drain();
 
+    // Reset values after a reset that follows other values: the three STATUS flags set, COUNT_ENABLE
+    // on and every counter above zero when the reset comes
+    begin
+      lsu_request bad = stimulus.new_request(5'h1D, SIZE_WORD, '1);
+      lsu_request operand = stimulus.new_request(OP_CAS_OPERAND, SIZE_WORD, '1);
+      lsu_request between = stimulus.new_request(OP_LOAD_SHARED, SIZE_WORD, '1);
+      lsu_request swap = stimulus.new_request(OP_ATOMIC_CAS, SIZE_WORD, '1);
+      lsu_request global_load = stimulus.new_request(OP_LOAD_GLOBAL, SIZE_WORD, '1);
+      int unexpected;
+      send(stimulus.config_write(REG_CONTROL, 32'h2));
+      send(stimulus.conflict_free_load(rows, 0));
+      stimulus.place_conflicts(between, 2, rows);
+      stimulus.place_conflict_free(operand, rows);
+      stimulus.place_global(global_load, lines, 2);
+      operand.warp = 5;
+      swap.warp = 5;
+      for (int lane = 0; lane < LANES; lane++) swap.address[lane] = operand.address[lane];
+      swap.allow_broken_pairing = 1;
+      send(bad);
+      send(operand);
+      send(between);
+      send(swap);
+      send(global_load);
+      drain();
+      unexpected = unexpected_total;
+      inject_id = 6'(stimulus.pick(0, 63));
+      inject_count++;
+      tick(40);
+      if (unexpected_total != unexpected + 1) report("the L1 response injected before the reset was not taken");
+      for (int index = REG_STATUS; index <= REG_LINE_REQUESTS; index++) send(stimulus.config_read(index));
+      drain();
+      reset_block(3);
+      for (int index = 0; index < 12; index++) send(stimulus.config_read(index));
+      drain();
+    end
+
     // Random traffic with configuration packets in it
     repeat (150) send_random(rows, lines, 8, 1);
     drain();

@@ -380,3 +380,17 @@ the flow's design area (cells and macros). Each run that decided something has a
      - 52,809 / 143,767
      - 12,652 / 119,000
      - `A line return behind a read-modify-write pass, at 16 lanes <029_return_after_rmw.rst>`_
+   * - 30
+     - appledore_lsu
+     - 75471ab
+     - bench: every register read after a reset that follows set STATUS flags, counting on and
+       counts above zero; fails on a copy whose STATUS keeps its flags through reset; the ECO patches
+       computed again (no RTL hunk changed); no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Register reset values after use <030_status_reset.rst>`_
